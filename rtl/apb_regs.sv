@@ -62,6 +62,9 @@ module apb_regs (
   logic [1:0]       op_p;
   logic [2:0]       counter_select_p;
   logic             clear_error_p;
+  logic [1:0]       write_target_p;
+  logic [23:0]      write_value_p;
+  logic             load_needed;
   logic             from_apb_p;
   logic             access_taken_p;
   logic             ready_p;
@@ -81,7 +84,10 @@ module apb_regs (
   logic [31:0]      snapshot_c;
 
   logic [9:0]       word_address;
-  logic             start_access;
+  logic             handshake_free;
+  logic             access_pending;
+  logic             start_immediate;
+  logic             start_handshake;
   logic             start_load;
   logic             is_config;
   logic             is_status;
@@ -145,9 +151,13 @@ module apb_regs (
     end
   end
 
-  // An access starts in its setup or access phase once the handshake is free
-  assign start_access = apb_psel && !access_taken_p && !ready_p && (state_p == HS_IDLE) && !acknowledge_sync;
-  assign start_load   = !start_access && (load_pending_p || load_request_sync) && (state_p == HS_IDLE) && !acknowledge_sync;
+  // Immediate accesses never wait; a handshake waits for the previous one and an owed load
+  assign load_needed      = load_pending_p || load_request_sync;
+  assign handshake_free   = (state_p == HS_IDLE) && !acknowledge_sync;
+  assign access_pending   = apb_psel && !access_taken_p && !ready_p;
+  assign start_immediate  = access_pending && (!needs_handshake || immediate_error);
+  assign start_handshake  = access_pending && needs_handshake && !immediate_error && handshake_free && !load_needed;
+  assign start_load       = load_needed && handshake_free;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
@@ -159,6 +169,8 @@ module apb_regs (
       op_p             <= OP_LOAD;
       counter_select_p <= '0;
       clear_error_p    <= 1'b0;
+      write_target_p   <= '0;
+      write_value_p    <= '0;
       from_apb_p       <= 1'b0;
       access_taken_p   <= 1'b0;
       ready_p          <= 1'b0;
@@ -172,36 +184,30 @@ module apb_regs (
         access_taken_p <= 1'b0;
       end
 
+      if (start_immediate) begin
+        access_taken_p <= 1'b1;
+        ready_p        <= 1'b1;
+        slverr_p       <= immediate_error;
+        read_data_p    <= immediate_data;
+      end
+
       case (state_p)
         HS_IDLE: begin
-          if (start_access) begin
-            access_taken_p <= 1'b1;
-            if (needs_handshake && !immediate_error) begin
-              request_p        <= 1'b1;
-              from_apb_p       <= 1'b1;
-              counter_select_p <= 3'(word_address - ADDR_COUNTER0);
-              clear_error_p    <= apb_pwdata[0];
-              state_p          <= HS_REQUEST;
-              if (!apb_pwrite) begin
-                op_p <= OP_READ;
-              end else if (is_status) begin
-                op_p <= OP_CLEAR;
-              end else begin
-                op_p <= OP_WRITE;
-              end
-              if (apb_pwrite && (word_address == ADDR_CTRL)) begin
-                spill_enable_p <= apb_pwdata[0];
-              end
-              if (apb_pwrite && (word_address == ADDR_WATERMARK)) begin
-                watermark_p <= apb_pwdata[8:0];
-              end
-              if (apb_pwrite && (word_address == ADDR_BASE)) begin
-                spill_base_p <= apb_pwdata[23:0];
-              end
+          if (start_handshake) begin
+            access_taken_p   <= 1'b1;
+            request_p        <= 1'b1;
+            from_apb_p       <= 1'b1;
+            counter_select_p <= 3'(word_address - ADDR_COUNTER0);
+            clear_error_p    <= apb_pwdata[0];
+            write_target_p   <= word_address[1:0];
+            write_value_p    <= apb_pwdata[23:0];
+            state_p          <= HS_REQUEST;
+            if (!apb_pwrite) begin
+              op_p <= OP_READ;
+            end else if (is_status) begin
+              op_p <= OP_CLEAR;
             end else begin
-              ready_p     <= 1'b1;
-              slverr_p    <= immediate_error;
-              read_data_p <= immediate_data;
+              op_p <= OP_WRITE;
             end
           end else if (start_load) begin
             request_p  <= 1'b1;
@@ -219,6 +225,15 @@ module apb_regs (
               ready_p     <= 1'b1;
               slverr_p    <= 1'b0;
               read_data_p <= (op_p == OP_READ) ? snapshot_c : 32'd0;
+              if ((op_p == OP_WRITE) && (write_target_p == ADDR_CTRL[1:0])) begin
+                spill_enable_p <= write_value_p[0];
+              end
+              if ((op_p == OP_WRITE) && (write_target_p == ADDR_WATERMARK[1:0])) begin
+                watermark_p <= write_value_p[8:0];
+              end
+              if ((op_p == OP_WRITE) && (write_target_p == ADDR_BASE[1:0])) begin
+                spill_base_p <= write_value_p;
+              end
             end else begin
               load_pending_p <= 1'b0;
             end
@@ -257,7 +272,8 @@ module apb_regs (
   logic        request_sync;
   logic        load_pending_sync;
   logic        process_request;
-  logic        config_captured;
+  logic        load_captured;
+  logic        write_captured;
   logic        any_error;
   logic [31:0] tasks_accepted;
   logic [31:0] tasks_spilled;
@@ -284,7 +300,8 @@ module apb_regs (
 
   // The pclk-side fields are held while the request is high
   assign process_request = request_sync && !acknowledge_c;
-  assign config_captured = process_request && ((op_p == OP_LOAD) || (op_p == OP_WRITE));
+  assign load_captured   = process_request && (op_p == OP_LOAD);
+  assign write_captured  = process_request && (op_p == OP_WRITE);
   assign any_error       = (evt_axi_errors != 2'd0);
 
   always_comb begin
@@ -317,12 +334,19 @@ module apb_regs (
         acknowledge_c <= 1'b0;
       end
 
-      if (config_captured) begin
+      // A load copies every register, a write only its target
+      if (load_captured) begin
         cfg_spill_enable <= spill_enable_p;
         cfg_watermark    <= watermark_p;
         cfg_spill_base   <= spill_base_p;
         cfg_loaded_c     <= 1'b1;
         load_request_c   <= 1'b0;
+      end else if (write_captured && (write_target_p == ADDR_CTRL[1:0])) begin
+        cfg_spill_enable <= write_value_p[0];
+      end else if (write_captured && (write_target_p == ADDR_WATERMARK[1:0])) begin
+        cfg_watermark <= write_value_p[8:0];
+      end else if (write_captured && (write_target_p == ADDR_BASE[1:0])) begin
+        cfg_spill_base <= write_value_p;
       end
 
       if (any_error) begin

@@ -1,0 +1,205 @@
+=====================================
+Athabasca-TMD design review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work, and every finding was shown with a
+worked case. Findings R1 to R18 come from the plan review and C1 to C5 from its
+second reading. The following table gives each failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. Bench tests are
+named by their run (``test=NAME``), model tests by their pytest name, and flow
+runs as "run:". Every bench test and flow run is planned and has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - With fixed one-beat offsets between core streams, two 96-byte tasks in
+       adjacent chunks make two streams read one single-port bank group in the
+       same cycle, and one-beat tasks collide sooner.
+     - serious
+     - Fixed offsets dropped. A rotating-priority arbiter grants each bank
+       group to one stream per cycle.
+     - ``test=edge_sizes``, 1 to 16 beats, every stream checked beat by beat
+       (planned); ``test=model_cases`` (planned)
+   * - R2
+     - A read lands three cycles after issue in a one-entry launch register, so
+       a core that drops ready loses the beats already in flight.
+     - serious
+     - Credit FIFO of 5 entries per launch port, reads issued only against a
+       free entry.
+     - ``test=backpressure``, random ready on every launch port, scoreboarded
+       (planned)
+   * - R3
+     - With writes always first, ports sending one-beat tasks back to back
+       write a chunk every cycle and no read is issued for about 130 cycles.
+     - serious
+     - Reads keep four cycles in five, last chunks first, a new task's first
+       read outranks writes, and a chunk-completing beat is accepted only with
+       a write slot.
+     - ``test=workload`` latency with the other ports streaming;
+       ``test=edge_sizes`` saturating one-beat run checks launch progress
+       (planned)
+   * - R4
+     - A spilled task at the head of the launch queue holds resident tasks
+       behind it for two L2 round trips.
+     - serious
+     - Spilled tasks wait in their own queue and join the launch order only
+       when staged.
+     - ``test=random_spill``, resident latency under mixed spill (planned)
+   * - R5
+     - Offset streams read four beats of a staged task at once from two
+       single-port staging macros that R beats also write.
+     - serious
+     - Staged tasks stream in lockstep, each beat read once for all cores, and
+       an R beat waits while its macro is read.
+     - ``test=random_spill`` with eight groups and back-to-back R bursts
+       (planned)
+   * - R6
+     - Four ports spilling 16-beat tasks bring four beats a cycle to a
+       write-combining buffer drained at one beat a cycle.
+     - serious
+     - Spilled beats taken at most one per cycle against free buffer entries,
+       and the spill rate is stated.
+     - ``test=random_spill``, all four ports spilling 16-beat tasks (planned)
+   * - R7
+     - A 512-byte task needs four chunk indices at its first beat, and four
+       chained find-first-sets lengthen the one-cycle allocator loop.
+     - minor
+     - Reservation by count, one index taken at each chunk write.
+     - ``test=full_store`` with the assertion that allocate and release take
+       effect in the next cycle (planned)
+   * - R8
+     - Under fixed offsets the fourth of four one-group tasks dealt to cores 0
+       to 3 has its valid at cycle 9.
+     - serious
+     - The arbiter of R1 replaces the offsets, so an idle path reads at once.
+     - ``test=workload``, one-group tasks dealt to each core (planned)
+   * - R9
+     - ``beats`` is the length minus one, so ceil(``beats`` / 4) gives a
+       one-beat task no chunk and a five-beat task one chunk.
+     - serious
+     - ``beats`` div 4 + 1 chunks, and ``beats`` div 2 + 1 lines when
+       spilled.
+     - ``test=edge_sizes`` with 1, 4, 5, 8, 9, 13 and 16 beats, resident and
+       spilled (planned); model: ``test_chunk_and_line_counts``
+   * - R10
+     - After a core reset in mid-task the core carries on, and its next beat
+       is taken as a first beat, so every later task on the port is misframed.
+     - serious
+     - ``taskN_first`` added, and a port discards beats until a first beat.
+     - ``test=reset_core``, reset in mid-task, every later task checked
+       (planned)
+   * - R11
+     - A core reset drops AXI valids before their handshake and leaves up to
+       32 reads owed, so the first prefetch after it launches old data.
+     - serious
+     - ``rst_n`` also resets the interconnect's port for the block, as the
+       integration notes require.
+     - ``test=reset_core`` with AW, W and AR outstanding, then the first spill
+       and prefetch checked (planned)
+   * - R12
+     - A record's line is written at one spill base, then an APB reset or
+       base write changes the base and the prefetch reads another address.
+     - serious
+     - The base is kept in each task's record at its grant.
+     - ``test=reset_apb`` and ``test=spill_toggle``, base rewritten with
+       spilled tasks in flight (planned); model:
+       ``test_base_is_captured_at_reservation``
+   * - R13
+     - Three bank groups hold 192 chunks, but the free list and watermark
+       covered 256, and a chunk spans two rows.
+     - serious for the fallback
+     - Free list and watermark sized 64 x ``BANK_GROUPS``, the arbiter handles
+       the two beats in one group, and the specification derives 7 cycles.
+     - run: testbench on a ``BANK_GROUPS`` = 3 build, outside sign-off
+       (planned); model: ``test_three_groups_hold_192_chunks``
+   * - R14
+     - Revision B's configuration includes revision A's limits, whose clock
+       entry allows 1.176 ns.
+     - minor
+     - Revision B adds a goal of ``period_ns`` at most 1.136.
+     - run: revision B sign-off shows ``period_ns`` 1.136 (planned)
+   * - R15
+     - Two or four tasks completing together give launch latencies of 10, and
+       up to 20, cycles.
+     - serious, partly adopted
+     - Adopted: the bound includes other ports' chunk writes. Not adopted:
+       interleaving tasks transfer by transfer, because a core cannot start a
+       group without its payload and waiting behind an earlier task on the
+       same cores is throughput.
+     - ``test=workload``, ``FIGURE launch_latency_cycles`` on free cores and a
+       figure under load (planned)
+   * - R16
+     - A ceiling of 100,000 cells lets synthesis hold three times the
+       estimate.
+     - serious, not adopted
+     - The ceiling stays at twice the estimate, since synthesis settings alone
+       move the count by half. The count is brought to the estimate by
+       ``BANK_GROUPS`` and reported against 50,000.
+     - run: cell count of the first synthesis in the run table (planned)
+   * - R17
+     - A revision A grid at 2.97% with half its power in logic reaches 3.02%
+       at 880 MHz before any ECO cell.
+     - serious
+     - Revision A built to at most 2.8%, which gives 2.91% at 880 MHz with 4%
+       more instances. Revision B checks its own drop.
+     - run: static IR drop of both revisions (planned)
+   * - R18
+     - 13,200 scan flops alone take 4,800 um2, so cells need about 8,500 um2,
+       not the planned figure.
+     - minor
+     - Figures raised, core about 265.5 x 212.5 um, derived again from the
+       first synthesis.
+     - run: floorplan check in CI holds starting utilization at 47% (planned)
+   * - C1
+     - A spilled zero-group task frees its record while its write is
+       unanswered, the next spilled task gets the record, counts the old
+       response as its own, and reads its line before its own write lands.
+     - serious
+     - A spilled task with no groups is released only after all its write
+       responses.
+     - ``test=full_store`` with 127 records in use, the record reused at once
+       and slow B responses (planned); model:
+       ``test_spilled_zero_group_task_holds_record_until_responses``
+   * - C2
+     - Four 128-byte one-group tasks accepted in one cycle are written one per
+       five cycles behind each other's reads, and the last launches 21 cycles
+       after its last beat.
+     - serious
+     - A chunk-completing beat is accepted only with a write slot in the next
+       cycle, and a new task's first read has priority at its bank group.
+     - ``test=workload`` with four one-group tasks completing together on
+       four ports (planned)
+   * - C3
+     - A core reset between two ``pclk`` edges is never seen by the APB side,
+       no configuration load follows, and the task ports stay not ready.
+     - serious
+     - A core reset sets a load-request flag, held until the load lands, that
+       starts the load through a synchronizer.
+     - ``test=short_reset``, ``rst_n`` low for 3.5 ns between ``pclk`` edges
+       (planned)
+   * - C4
+     - With the store full and spill off, a 512-byte task is passed over at
+       every release because a waiting 256-byte task always fits.
+     - serious
+     - A port that does not fit keeps the round-robin pointer, and no other
+       port is granted anything until it fits.
+     - ``test=fairness``, mixed sizes with spill off (planned); model:
+       ``test_waiting_port_keeps_its_turn``
+   * - C5
+     - With three groups, a write rule that holds every group for both cycles
+       of a chunk write needs 7.33 cycles per task.
+     - serious for the fallback
+     - A write blocks only the groups it writes, and with three groups a write
+       is forced after five read cycles. The model's cycle estimate gives 7.0.
+     - model: ``test_sustained_rate``; run: testbench on a ``BANK_GROUPS`` = 3
+       build (planned)

@@ -1,0 +1,72 @@
+// ============================================================================
+// launch_queue.sv : record index queue with two pushes
+// ============================================================================
+
+module launch_queue (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       first_push,
+  input  logic [6:0] first_record,
+  input  logic       second_push,
+  input  logic [6:0] second_record,
+  input  logic       pop,
+  output logic       empty,
+  output logic [6:0] head_record
+);
+
+  logic [127:0][6:0] entries;
+  logic [6:0]        write_pointer;
+  logic [6:0]        following_pointer;
+  logic [6:0]        read_pointer;
+  logic [7:0]        count;
+  logic [1:0]        push_count;
+
+  assign following_pointer = write_pointer + 7'd1;
+  assign push_count        = {1'b0, first_push} + {1'b0, second_push};
+
+  // Resident push goes ahead of the staged push. Both candidate entries are
+  // decoded from the pointer, so the late first push only picks between them.
+  for (genvar e = 0; e < 128; e++) begin : g_entry
+    logic [6:0] record;
+    logic       write_here;
+    logic       following_here;
+
+    assign write_here     = (write_pointer == 7'(e));
+    assign following_here = (following_pointer == 7'(e));
+
+    always_ff @(posedge clk) begin
+      if (first_push && write_here) begin
+        record <= first_record;
+      end else if (second_push && (first_push ? following_here : write_here)) begin
+        record <= second_record;
+      end
+    end
+
+    assign entries[e] = record;
+  end
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      write_pointer <= write_pointer + {5'd0, push_count};
+      read_pointer  <= read_pointer + {6'd0, pop};
+      count         <= count + {6'd0, push_count} - {7'd0, pop};
+    end
+  end
+
+  assign empty       = (count == 8'd0);
+  assign head_record = entries[read_pointer];
+
+  // One entry per record, so the queue never holds more than 128
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (count + {6'd0, push_count} - {7'd0, pop} <= 8'd128);
+      assert (!(pop && empty));
+    end
+  end
+
+endmodule

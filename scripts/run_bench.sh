@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh : build the testbench with Verilator and run every run
+# ============================================================================
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BENCH_BUILD:-build/bench}
+period=1.176
+
+# Sources: packages ahead of the modules that import them
+if [[ -n "${RTL_FILES:-}" ]]; then
+  read -r -a rtl <<< "$RTL_FILES"
+else
+  rtl=(rtl/*_pkg.sv)
+  for file in rtl/*.sv; do
+    [[ "$file" == *_pkg.sv ]] || rtl+=("$file")
+  done
+fi
+bench=(tb/athabasca_tb_pkg.sv tb/task_source.sv tb/launch_monitor.sv tb/l2_memory.sv tb/apb_master.sv tb/athabasca_tb.sv)
+models=(tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv tb/models/icg_cell.sv)
+
+runs=(
+  "+test=workload"
+  "+test=random_spill +seed=1"
+  "+test=backpressure"
+  "+test=reset_core"
+  "+test=reset_apb"
+  "+test=axi_errors"
+  "+test=edge_sizes"
+  "+test=full_store"
+  "+test=spill_toggle"
+  "+test=model_cases"
+  "+test=fairness"
+  "+test=short_reset"
+)
+if [[ $# -gt 0 ]]; then
+  runs=("$@")
+fi
+
+# Build
+mkdir -p "$build"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --timescale 1ns/1ps --top-module athabasca_tb -j 4 -Itb \
+  --Mdir "$build/obj" -o bench \
+  "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
+    grep -m 5 '%Error' "$build/build.log" || tail -20 "$build/build.log"
+    echo "bench build failed, see $build/build.log"
+    exit 1
+  }
+
+# Runs
+failed=0
+total_start=$(date +%s.%N)
+for args in "${runs[@]}"; do
+  name=$(echo "$args" | sed 's/+//g; s/ /,/g')
+  log="$build/run.$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$build/obj/bench" $args "+period_ns=$period" > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- \|^FIGURE \|^SIGNOFF \|^ *$' "$log" | tail -1 || true)
+  if [[ "$last" == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log"; then
+    printf '%-28s PASS  %6.2f s\n' "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    first=$(grep -m 1 'ERROR\|%Error\|%Fatal\|BENCH FAIL' "$log" || echo "no verdict: $last")
+    printf '%-28s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$first"
+  fi
+  grep '^FIGURE ' "$log" | sed 's/^/    /' || true
+done
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf 'total %d runs, %d failed, %.2f s\n' "${#runs[@]}" "$failed" "$total"
+[[ $failed -eq 0 ]]

@@ -1,0 +1,61 @@
+// ============================================================================
+// apb_master.sv : APB3 requester pins and reset checks
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module apb_master
+  import athabasca_tb_pkg::*;
+(
+  input  logic        pclk,
+  input  logic        presetn,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [11:0] paddr,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+
+  int edges_since_reset = 100;
+
+  initial begin
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_address = '0;
+    apb_write_data = '0;
+    apb_busy = 0;
+  end
+
+  assign psel = apb_sel;
+  assign penable = apb_enable;
+  assign pwrite = apb_write;
+  assign paddr = apb_address;
+  assign pwdata = apb_write_data;
+
+  // pready stays low from presetn falling to the second pclk edge after it rises
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn)
+      edges_since_reset <= 0;
+    else if (edges_since_reset < 100)
+      edges_since_reset <= edges_since_reset + 1;
+  end
+
+  always @(posedge pclk) begin
+    if (checks_on && (!presetn || edges_since_reset < 2) && pready)
+      fail("apb_pready high during the APB reset");
+    apb_read_data = prdata;
+    apb_ready = pready;
+    apb_error = pslverr;
+    if (!apb_busy && !apb_sel) begin
+      apb_address = 12'(random32());
+      apb_write_data = random32();
+      apb_write = 1'(random32());
+    end
+    -> pclk_tick;
+  end
+
+endmodule

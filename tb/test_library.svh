@@ -1,0 +1,1040 @@
+// ============================================================================
+// test_library.svh : stimulus helpers and the runs of the testbench
+// ============================================================================
+
+class test_library extends register_agent;
+
+  static function automatic void set_ready(int mode, int percent = 70);
+    for (int c = 0; c < CORES; c++) begin
+      ready_mode[c] = mode;
+      ready_percent[c] = percent;
+    end
+  endfunction
+
+  static function automatic void randomize_ready();
+    for (int c = 0; c < CORES; c++) begin
+      ready_mode[c] = random_range(0, 3);
+      if (ready_mode[c] == READY_NEVER)
+        ready_mode[c] = READY_BURSTY;
+      ready_percent[c] = random_range(30, 95);
+    end
+  endfunction
+
+  static function automatic void slow_l2(int percent, int delay);
+    aw_ready_percent = percent;
+    w_ready_percent = percent + 10;
+    ar_ready_percent = percent;
+    b_delay_low = 0;
+    b_delay_high = delay;
+    r_delay_low = 1;
+    r_delay_high = delay;
+    r_gap_percent = 100 - percent;
+  endfunction
+
+  static function automatic int random_groups();
+    int pick;
+    pick = random_range(0, 99);
+    if (pick < 8)
+      return 0;
+    if (pick < 75)
+      return random_range(1, 8);
+    if (pick < 96)
+      return random_range(9, 24);
+    return 255;
+  endfunction
+
+  static function automatic int queue_random(int port, int gap_max);
+    return new_task(port, random_range(0, 15), random_groups(), random_range(0, gap_max));
+  endfunction
+
+  static task automatic wait_cycles(int count);
+    repeat (count)
+      @(clock_tick);
+  endtask
+
+  static task automatic wait_ports_idle(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (1) begin
+      bit idle;
+      idle = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (port_queue[p].size() != 0 || port_current[p] != 0)
+          idle = 0;
+      if (idle)
+        break;
+      if (cycle > deadline) begin
+        fail("task ports did not finish sending");
+        break;
+      end
+      @(clock_tick);
+    end
+  endtask
+
+  static task automatic report_pending();
+    int shown;
+    shown = 0;
+    foreach (epoch_serials[i]) begin
+      int y;
+      y = epoch_serials[i];
+      if ((!tasks[y].complete || holds_record(y) || (tasks[y].spilled && tasks[y].responses < lines_of(tasks[y].beats))) && shown < 6) begin
+        note($sformatf("pending task %0d port %0d beats %0d groups %0d complete %0b spilled %0b written %0d responses %0d read %0d returned %0d start %0d done %b%b%b%b",
+                       y, tasks[y].port, tasks[y].beats + 1, tasks[y].groups, tasks[y].complete, tasks[y].spilled,
+                       tasks[y].lines_written, tasks[y].responses, tasks[y].lines_read, tasks[y].lines_returned,
+                       tasks[y].start_core, tasks[y].done[3], tasks[y].done[2], tasks[y].done[1], tasks[y].done[0]));
+        shown++;
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (port_queue[p].size() != 0 || port_current[p] != 0)
+        note($sformatf("port %0d still sending task %0d, %0d queued", p, port_current[p], port_queue[p].size()));
+  endtask
+
+  // Waits deadline every accepted task is delivered and the ports have been quiet
+  static task automatic drain(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (1) begin
+      bit quiet;
+      if (model_mode) begin
+        quiet = 1;
+        for (int c = 0; c < CORES; c++)
+          if (model_expect[c].size() != 0)
+            quiet = 0;
+        for (int p = 0; p < PORTS; p++)
+          if (port_queue[p].size() != 0 || port_current[p] != 0)
+            quiet = 0;
+      end else begin
+        quiet = epoch_drained();
+      end
+      if (quiet && l2_pending == 0 && cycle - last_activity > 40)
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("traffic did not drain in %0d cycles", limit));
+        report_pending();
+        break;
+      end
+      @(clock_tick);
+    end
+  endtask
+
+  static task automatic finish_epoch();
+    drain(20000);
+    epoch_checker::check_epoch(1);
+    check_counters(1);
+    check_status();
+  endtask
+
+  // Core reset pulse starting off a clock edge
+  static task automatic core_reset(real offset_ns, real width_ns);
+    #(offset_ns);
+    core_reset_n = 1'b0;
+    #(width_ns);
+    core_reset_n = 1'b1;
+  endtask
+
+  static function automatic bit first_beat_waiting();
+    for (int p = 0; p < PORTS; p++)
+      if (port_current[p] != 0 && !tasks[port_current[p]].accepted && tasks[port_current[p]].t_present >= 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Some task port accepts a beat within the load time after a core reset
+  static task automatic expect_ports_back();
+    longint released;
+    longint limit;
+    bit     back;
+    released = cycle;
+    limit = released + longint'($ceil(10.0 * pclk_period_ns / period_ns)) + 8;
+    back = 0;
+    while (cycle <= limit && !back) begin
+      @(clock_tick);
+      for (int p = 0; p < PORTS; p++)
+        if (port_handshake[p] > released)
+          back = 1;
+    end
+    if (!back)
+      fail($sformatf("no task port accepted a beat within 10 pclk periods after the reset released in cycle %0d", released));
+  endtask
+
+  // ==========================================================================
+  // Workload: throughput and launch latency
+  // ==========================================================================
+
+  static int  throughput_tasks [$];
+  static real cycles_per_task;
+  static int  latency_max;
+  static int  latency_count;
+  static int  queued_latency_max;
+
+  static function automatic longint launch_done(int serial);
+    longint done;
+    done = -1;
+    for (int c = 0; c < CORES; c++)
+      if (tasks[serial].t_done[c] > done)
+        done = tasks[serial].t_done[c];
+    return done;
+  endfunction
+
+  static function automatic void measure_throughput();
+    longint finish [$];
+    int     low;
+    int     high;
+    foreach (throughput_tasks[i])
+      finish.push_back(launch_done(throughput_tasks[i]));
+    finish.sort();
+    low = finish.size() / 4;
+    high = finish.size() * 9 / 10;
+    if (high - low < 100 || finish[low] < 0) begin
+      fail("too few workload tasks to measure throughput");
+      cycles_per_task = 0.0;
+      return;
+    end
+    cycles_per_task = real'(finish[high] - finish[low]) / real'(high - low);
+  endfunction
+
+  // Latency from the last beat to the first transfer, for tasks whose cores
+  // were ready and idle when the last beat was accepted
+  static function automatic void measure_latency();
+    latency_max = 0;
+    latency_count = 0;
+    queued_latency_max = 0;
+    foreach (epoch_serials[i]) begin
+      int     y;
+      bit     free;
+      longint first_transfer;
+      int     latency;
+      y = epoch_serials[i];
+      if (tasks[y].groups == 0 || tasks[y].spilled || tasks[y].start_core < 0)
+        continue;
+      free = 1;
+      first_transfer = -1;
+      for (int c = 0; c < CORES; c++) begin
+        if (!tasks[y].started[c])
+          continue;
+        if (first_transfer < 0 || tasks[y].t_start[c] < first_transfer)
+          first_transfer = tasks[y].t_start[c];
+        if (tasks[y].position[c] > 0) begin
+          int previous;
+          previous = core_order[c][tasks[y].position[c] - 1];
+          if (tasks[previous].t_done[c] > tasks[y].t_complete)
+            free = 0;
+        end
+      end
+      latency = int'(first_transfer - tasks[y].t_complete);
+      if (free) begin
+        latency_count++;
+        if (latency > latency_max) begin
+          latency_max = latency;
+          note($sformatf("latency %0d cycles: task %0d port %0d, %0d beats, %0d groups, last beat in cycle %0d",
+                         latency, y, tasks[y].port, tasks[y].beats + 1, tasks[y].groups, tasks[y].t_complete));
+        end
+      end else if (latency > queued_latency_max) begin
+        queued_latency_max = latency;
+      end
+    end
+  endfunction
+
+  static task automatic test_workload();
+    int sizes [4] = '{1, 4, 8, 1};
+    reg_write(REG_CTRL, 32'h0);
+    set_ready(READY_ALWAYS);
+
+    // Sustained four-port load
+    for (int i = 0; i < 110; i++)
+      for (int p = 0; p < PORTS; p++)
+        throughput_tasks.push_back(new_task(p, 3, 8, 0));
+    wait_ports_idle(20000);
+    drain(20000);
+    measure_throughput();
+
+    // Four tasks finishing together, one group each
+    for (int round = 0; round < 24; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, 3, 1, random_range(0, 2)));
+      wait_ports_idle(2000);
+      drain(2000);
+    end
+
+    // One task at a time among chunk writes of the other three ports
+    for (int round = 0; round < 24; round++) begin
+      int probe;
+      probe = round % PORTS;
+      for (int p = 0; p < PORTS; p++)
+        if (p != probe)
+          for (int k = 0; k < 3; k++)
+            void'(new_task(p, random_range(0, 15), 0, 0));
+      void'(new_task(probe, 3, sizes[round % 4], random_range(1, 8)));
+      wait_ports_idle(2000);
+      drain(2000);
+    end
+
+    finish_epoch();
+    measure_latency();
+    if (latency_count < 40)
+      fail($sformatf("only %0d tasks met the latency conditions", latency_count));
+    note($sformatf("%0d tasks measured for latency, queued latency up to %0d cycles", latency_count, queued_latency_max));
+    $display("FIGURE cycles_per_task %0.3f", cycles_per_task);
+    $display("FIGURE launch_latency_cycles %0d", latency_max);
+    $display("FIGURE launch_latency_queued_cycles %0d", queued_latency_max);
+  endtask
+
+  // ==========================================================================
+  // Random traffic with spill
+  // ==========================================================================
+
+  static task automatic test_random_spill();
+    reg_write(REG_SPILL_BASE, random32());
+    reg_write(REG_WATERMARK, random_range(6, 40));
+    reg_write(REG_CTRL, 32'h1);
+    check_shadows();
+    slow_l2(60, 30);
+    randomize_ready();
+    for (int p = 0; p < PORTS; p++)
+      bubble_percent[p] = 20;
+    for (int i = 0; i < 70; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(queue_random(p, 12));
+    while (1) begin
+      bit idle;
+      wait_cycles(350);
+      idle = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (port_queue[p].size() != 0)
+          idle = 0;
+      if (idle)
+        break;
+      randomize_ready();
+      slow_l2(random_range(30, 90), random_range(2, 40));
+      reg_write(REG_WATERMARK, random_range(0, 48));
+      if (chance(50))
+        reg_write(REG_SPILL_BASE, random32());
+      check_counters(0);
+    end
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+    check_shadows();
+  endtask
+
+  // ==========================================================================
+  // Launch back-pressure
+  // ==========================================================================
+
+  static task automatic test_backpressure();
+    reg_write(REG_CTRL, 32'h0);
+
+    // Bursty ready on every core
+    set_ready(READY_BURSTY);
+    burst_max = 30;
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(queue_random(p, 6));
+    wait_ports_idle(40000);
+    set_ready(READY_ALWAYS);
+    drain(20000);
+
+    // One core held off: the others keep streaming
+    for (int held = 0; held < CORES; held++) begin
+      set_ready(READY_ALWAYS);
+      ready_mode[held] = READY_NEVER;
+      for (int i = 0; i < 10; i++)
+        for (int p = 0; p < PORTS; p++)
+          void'(new_task(p, random_range(0, 15), random_range(4, 9), random_range(0, 4)));
+      repeat (500) begin
+        @(clock_tick);
+        for (int c = 0; c < CORES; c++) begin
+          int waiting;
+          if (c == held)
+            continue;
+          waiting = 0;
+          foreach (epoch_serials[i]) begin
+            int y;
+            y = epoch_serials[i];
+            if (tasks[y].complete && tasks[y].groups >= 4 && tasks[y].t_complete < cycle - 40 && !tasks[y].done[c] && waiting == 0)
+              waiting = y;
+          end
+          if (waiting != 0 && cycle - core_valid_seen[c] > 40)
+            fail($sformatf("core %0d starved while core %0d is held off: task %0d (%0d beats, %0d groups) completed in cycle %0d, last valid on core %0d in cycle %0d",
+                           c, held, waiting, tasks[waiting].beats + 1, tasks[waiting].groups, tasks[waiting].t_complete, c, core_valid_seen[c]));
+        end
+      end
+      ready_mode[held] = READY_ALWAYS;
+      drain(20000);
+    end
+
+    // Every core held off deadline ingress stops
+    set_ready(READY_NEVER);
+    for (int i = 0; i < 30; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(queue_random(p, 2));
+    wait_cycles(800);
+    set_ready(READY_RANDOM, 50);
+    wait_ports_idle(40000);
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+  endtask
+
+  // ==========================================================================
+  // Core reset in mid-traffic
+  // ==========================================================================
+
+  static task automatic test_reset_core();
+    logic [31:0] result;
+    bit          error;
+    longint      waited;
+
+    reg_write(REG_SPILL_BASE, 32'h00_1234);
+    reg_write(REG_WATERMARK, 12);
+    reg_write(REG_CTRL, 32'h1);
+    slow_l2(50, 40);
+    set_ready(READY_RANDOM, 70);
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, random_range(4, 15), random_groups(), random_range(0, 6)));
+    wait_cycles(400);
+
+    // Hold the L2 handshakes deadline AW, W and AR are all waiting
+    aw_hold = 1;
+    w_hold = 1;
+    ar_hold = 1;
+    waited = 0;
+    while (!(seen_awvalid && seen_wvalid && seen_arvalid && task_cut()) && waited < 3000) begin
+      @(clock_tick);
+      waited++;
+    end
+    if (!(seen_awvalid && seen_wvalid && seen_arvalid && task_cut()))
+      fail("AW, W and AR outstanding with a task in mid-payload never happened before the core reset");
+    note($sformatf("core reset with AW %0b W %0b AR %0b outstanding, %0d L2 transactions open", seen_awvalid, seen_wvalid, seen_arvalid, l2_pending));
+
+    // Short reset, then an APB access and task beats in the first cycle after it
+    @(clock_tick);
+    core_reset(0.3 * period_ns, 4.0 * period_ns);
+    aw_hold = 0;
+    w_hold = 0;
+    ar_hold = 0;
+    fork
+      begin
+        register_agent::access(0, REG_TASKS_ACCEPTED, 0, result, error);
+        if (error ? result != 0 : result > counts[COUNT_ACCEPTED])
+          fail($sformatf("counter read right after the core reset gave %0d, pslverr %0b", result, error));
+      end
+      expect_ports_back();
+    join
+
+    // Long reset: accesses needing the core domain fail at once
+    wait_cycles(600);
+    @(clock_tick);
+    #(0.4 * period_ns);
+    core_reset_n = 1'b0;
+    repeat (5)
+      @(pclk_tick);
+    register_agent::access(0, REG_GROUPS_LAUNCHED, 0, result, error);
+    if (!error || result != 0 || register_agent::access_waits != 0)
+      fail($sformatf("counter read during the core reset gave %h, pslverr %0b after %0d waits", result, error, register_agent::access_waits));
+    register_agent::access(1, REG_CTRL, ~shadow_ctrl, result, error);
+    if (!error || register_agent::access_waits != 0)
+      fail($sformatf("CTRL write during the core reset ended with pslverr %0b after %0d waits", error, register_agent::access_waits));
+    check_config(REG_WATERMARK, shadow_watermark);
+    repeat (3)
+      @(pclk_tick);
+    #1.7;
+    core_reset_n = 1'b1;
+    fork
+      begin
+        register_agent::access(0, REG_LINES_WRITTEN, 0, result, error);
+        if (error ? result != 0 : result > counts[COUNT_WRITTEN])
+          fail($sformatf("counter read right after the core reset gave %0d, pslverr %0b", result, error));
+      end
+      expect_ports_back();
+    join
+    check_shadows();
+
+    slow_l2(70, 20);
+    wait_ports_idle(40000);
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+  endtask
+
+  // A port has sent part of a task's payload
+  static function automatic bit task_cut();
+    for (int p = 0; p < PORTS; p++)
+      if (port_current[p] != 0 && tasks[port_current[p]].accepted && !tasks[port_current[p]].complete)
+        return 1;
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // APB reset in mid-traffic
+  // ==========================================================================
+
+  static task automatic apb_reset_pulse(real width_ns);
+    longint settle;
+    @(pclk_tick);
+    #2.1;
+    apb_reset_n = 1'b0;
+    apb_reset_fall = cycle;
+    apb_reset_rise = -1;
+    #(width_ns);
+    apb_reset_n = 1'b1;
+    apb_reset_rise = cycle;
+    settle = cycle + longint'($ceil(10.0 * pclk_period_ns / period_ns)) + 4;
+    config_change(FIELD_ENABLE, apb_reset_fall, settle, 0);
+    config_change(FIELD_WATERMARK, apb_reset_fall, settle, 256);
+    config_change(FIELD_BASE, apb_reset_fall, settle, 0);
+    shadow_ctrl = 0;
+    shadow_watermark = 32'h100;
+    shadow_base = 0;
+  endtask
+
+  static task automatic test_reset_apb();
+    logic [31:0] result;
+    bit          error;
+    longint      accepted;
+
+    reg_write(REG_SPILL_BASE, 32'h00_0A11);
+    reg_write(REG_WATERMARK, 10);
+    reg_write(REG_CTRL, 32'h1);
+    slow_l2(60, 40);
+    set_ready(READY_RANDOM, 75);
+    for (int i = 0; i < 60; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, random_range(0, 15), random_groups(), random_range(0, 10)));
+
+    // Spill base rewritten under spilled tasks
+    wait_cycles(300);
+    reg_write(REG_SPILL_BASE, 32'h00_0B22);
+    wait_cycles(300);
+    reg_write(REG_SPILL_BASE, 32'h12_3400);
+    wait_cycles(200);
+
+    // APB reset, then an access in the first pclk cycle after it
+    apb_reset_pulse(25.0);
+    accepted = counts[COUNT_ACCEPTED];
+    fork
+      begin
+        register_agent::access(0, REG_WATERMARK, 0, result, error);
+        if (error || result != 32'h100)
+          fail($sformatf("WATERMARK read right after the APB reset gave %h, pslverr %0b", result, error));
+      end
+      begin
+        longint limit;
+        limit = cycle + longint'($ceil(10.0 * pclk_period_ns / period_ns)) + 8;
+        while (cycle <= limit && counts[COUNT_ACCEPTED] == accepted)
+          @(clock_tick);
+        if (counts[COUNT_ACCEPTED] == accepted && first_beat_waiting())
+          fail("no first beat accepted within 10 pclk periods after the APB reset");
+      end
+    join
+    check_shadows();
+    check_counters(0);
+
+    // Reset values in force: no spill deadline re-enabled
+    wait_cycles(500);
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_WATERMARK, 16);
+    wait_cycles(400);
+
+    // Write in the first pclk cycle after a second APB reset
+    apb_reset_pulse(13.0);
+    reg_write(REG_WATERMARK, 6);
+    reg_write(REG_CTRL, 32'h1);
+    check_config(REG_WATERMARK, 6);
+    check_config(REG_SPILL_BASE, 0);
+
+    wait_ports_idle(40000);
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+    check_shadows();
+  endtask
+
+  // ==========================================================================
+  // AXI error responses
+  // ==========================================================================
+
+  static task automatic test_axi_errors();
+    logic [31:0] result;
+    bit          error;
+
+    check_status();
+    reg_write(REG_SPILL_BASE, 32'hAB_CDEF);
+    reg_write(REG_WATERMARK, 0);
+    reg_write(REG_CTRL, 32'h1);
+    slow_l2(70, 12);
+    b_error_percent = 20;
+    r_error_percent = 20;
+    set_ready(READY_RANDOM, 80);
+    for (int i = 0; i < 25; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, random_range(0, 15), random_range(0, 9), random_range(0, 4)));
+    wait_ports_idle(40000);
+    drain(20000);
+    check_counters(1);
+    if (axi_errors_total == 0)
+      fail("no error responses were given");
+    check_status();
+
+    // Writing 0 leaves the flag, writing 1 clears it
+    reg_write(REG_STATUS, 32'h0);
+    check_status();
+    reg_write(REG_STATUS, 32'h1);
+    check_status();
+
+    b_error_percent = 0;
+    r_error_percent = 0;
+    for (int p = 0; p < PORTS; p++)
+      void'(new_task(p, random_range(0, 15), random_range(1, 9), 0));
+    wait_ports_idle(40000);
+    drain(20000);
+    check_status();
+
+    b_error_percent = 30;
+    r_error_percent = 10;
+    for (int i = 0; i < 6; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, random_range(0, 15), random_range(1, 9), random_range(0, 4)));
+    wait_ports_idle(40000);
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+  endtask
+
+  // ==========================================================================
+  // Payload sizes, group counts and watermark limits
+  // ==========================================================================
+
+  static task automatic sizes_set(int group_list [8], int count);
+    int index;
+    index = 0;
+    for (int beats = 0; beats < 16; beats++)
+      for (int g = 0; g < count; g++) begin
+        void'(new_task(index % PORTS, beats, group_list[g], random_range(0, 3)));
+        index++;
+      end
+    wait_ports_idle(40000);
+    drain(40000);
+  endtask
+
+  static task automatic test_edge_sizes();
+    int task_a;
+    int task_b;
+
+    set_ready(READY_RANDOM, 85);
+    slow_l2(80, 8);
+
+    // Resident with spill disabled
+    reg_write(REG_CTRL, 32'h0);
+    sizes_set('{0, 1, 2, 3, 4, 5, 8, 255}, 8);
+
+    // Watermark 0: everything spills
+    reg_write(REG_WATERMARK, 0);
+    reg_write(REG_CTRL, 32'h1);
+    sizes_set('{0, 1, 3, 4, 7, 255, 0, 0}, 6);
+
+    // Largest watermark: nothing spills
+    reg_write(REG_WATERMARK, 511);
+    sizes_set('{0, 1, 4, 255, 0, 0, 0, 0}, 4);
+
+    // Decisions at the watermark with an empty store
+    for (int mark = 1; mark <= 4; mark++) begin
+      reg_write(REG_WATERMARK, mark);
+      for (int needed = mark; needed <= mark + 1 && needed <= 4; needed++) begin
+        void'(new_task(mark % PORTS, 4 * needed - 1, 3, 0));
+        wait_ports_idle(2000);
+        drain(4000);
+      end
+    end
+    epoch_checker::check_epoch(1);
+
+    // Zero-group spilled task whose record is reused at once, with slow responses
+    reg_write(REG_WATERMARK, 511);
+    set_ready(READY_NEVER);
+    for (int i = 0; i < 127; i++)
+      void'(new_task(i % PORTS, 0, 1, 0));
+    wait_ports_idle(4000);
+    wait_cycles(20);
+    reg_write(REG_WATERMARK, 0);
+    b_delay_low = 150;
+    b_delay_high = 200;
+    task_a = new_task(0, 1, 0, 0);
+    wait_ports_idle(4000);
+    task_b = new_task(1, 1, 1, 0);
+    while (!tasks[task_b].complete && cycle < tasks[task_a].t_complete + 3000)
+      @(clock_tick);
+    wait_cycles(20);
+    if (!tasks[task_b].complete || !tasks[task_a].spilled || !tasks[task_b].spilled)
+      fail("the record reuse case did not run: tasks not accepted or not spilled");
+    else begin
+      if (tasks[task_a].t_last_response < 0 || tasks[task_b].t_grant <= tasks[task_a].t_last_response)
+        fail($sformatf("task %0d was granted in cycle %0d before the write response of task %0d in cycle %0d",
+                       task_b, tasks[task_b].t_grant, task_a, tasks[task_a].t_last_response));
+      if (tasks[task_a].record != tasks[task_b].record)
+        fail($sformatf("the last free record %0d was not granted again at once (got %0d)", tasks[task_a].record, tasks[task_b].record));
+    end
+    b_delay_low = 0;
+    b_delay_high = 8;
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+  endtask
+
+  // ==========================================================================
+  // Full store, records and buffers
+  // ==========================================================================
+
+  static task automatic test_full_store();
+    longint accepted;
+    longint beats_before;
+    longint reads_before;
+    longint last_accept;
+
+    reg_write(REG_CTRL, 32'h0);
+
+    // Every chunk in use
+    set_ready(READY_NEVER);
+    accepted = counts[COUNT_ACCEPTED];
+    for (int i = 0; i < 20; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, 15, 8, 0));
+    wait_cycles(800);
+    if (counts[COUNT_ACCEPTED] - accepted != 64)
+      fail($sformatf("%0d four-chunk tasks accepted with the launch ports stalled, the store holds 64", counts[COUNT_ACCEPTED] - accepted));
+    set_ready(READY_ALWAYS);
+    wait_ports_idle(20000);
+    drain(20000);
+
+    // Every record in use
+    set_ready(READY_NEVER);
+    accepted = counts[COUNT_ACCEPTED];
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, 0, 1, 0));
+    wait_cycles(600);
+    if (counts[COUNT_ACCEPTED] - accepted != RECORDS)
+      fail($sformatf("%0d one-beat tasks accepted with the launch ports stalled, there are %0d records", counts[COUNT_ACCEPTED] - accepted, RECORDS));
+    set_ready(READY_ALWAYS);
+    wait_ports_idle(20000);
+    drain(20000);
+
+    // Write-combining buffer full behind a stalled W channel
+    reg_write(REG_WATERMARK, 0);
+    reg_write(REG_CTRL, 32'h1);
+    aw_hold = 1;
+    w_hold = 1;
+    beats_before = 0;
+    foreach (epoch_serials[i])
+      for (int k = 0; k < 16; k++)
+        if (tasks[epoch_serials[i]].t_beat_accept[k] >= 0)
+          beats_before++;
+    for (int i = 0; i < 4; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, 15, 4, 0));
+    wait_cycles(500);
+    last_accept = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (port_handshake[p] > last_accept)
+        last_accept = port_handshake[p];
+    begin
+      longint beats_now;
+      beats_now = 0;
+      foreach (epoch_serials[i])
+        for (int k = 0; k < 16; k++)
+          if (tasks[epoch_serials[i]].t_beat_accept[k] >= 0)
+            beats_now++;
+      note($sformatf("%0d spilled beats taken behind a stalled W channel", beats_now - beats_before));
+      if (beats_now - beats_before > 128 + 4)
+        fail($sformatf("%0d spilled beats taken behind a stalled W channel, the buffer holds 128", beats_now - beats_before));
+      if (beats_now - beats_before < 64)
+        fail($sformatf("only %0d spilled beats taken behind a stalled W channel", beats_now - beats_before));
+    end
+    if (cycle - last_accept < 200)
+      fail("task ports still take spilled beats with the write-combining buffer full");
+    aw_hold = 0;
+    w_hold = 0;
+    wait_ports_idle(20000);
+    drain(20000);
+
+    // Staging buffer full behind stalled launch ports
+    set_ready(READY_NEVER);
+    reads_before = reads_accepted;
+    for (int i = 0; i < 6; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, 15, 4, 0));
+    wait_cycles(1500);
+    note($sformatf("%0d lines read back with the launch ports stalled", reads_accepted - reads_before));
+    if (reads_accepted - reads_before > STAGING_LINES)
+      fail($sformatf("%0d lines read back with the launch ports stalled, staging holds %0d", reads_accepted - reads_before, STAGING_LINES));
+    if (reads_accepted - reads_before < STAGING_LINES / 2)
+      fail($sformatf("only %0d lines read back with the launch ports stalled", reads_accepted - reads_before));
+    set_ready(READY_ALWAYS);
+    wait_ports_idle(20000);
+    finish_epoch();
+  endtask
+
+  // ==========================================================================
+  // Spill enable changed in mid-traffic
+  // ==========================================================================
+
+  static task automatic test_spill_toggle();
+    reg_write(REG_SPILL_BASE, 32'h00_5A5A);
+    reg_write(REG_WATERMARK, 8);
+    reg_write(REG_CTRL, 32'h1);
+    slow_l2(75, 16);
+    set_ready(READY_RANDOM, 80);
+    for (int i = 0; i < 60; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(queue_random(p, 8));
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles(random_range(120, 260));
+      reg_write(REG_CTRL, {31'h0, !shadow_ctrl[0]});
+      if (round % 3 == 2)
+        reg_write(REG_WATERMARK, random_range(0, 24));
+    end
+    reg_write(REG_CTRL, 32'h1);
+    wait_ports_idle(40000);
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+    check_shadows();
+  endtask
+
+  // ==========================================================================
+  // Model-generated directed case
+  // ==========================================================================
+
+  static task automatic test_model_cases();
+    int    file;
+    string line;
+    int    beats;
+    int    groups;
+    int    seed;
+    int    core;
+    int    ordinal;
+    int    fields [5];
+    int    count;
+    model_transfer_t entry;
+
+    reg_write(REG_CTRL, 32'h0);
+    set_ready(READY_ALWAYS);
+    model_mode = 1;
+    garbage_inputs = 1;
+    file = $fopen("tests/cases/model_tasks.txt", "r");
+    if (file == 0) begin
+      fail("tests/cases/model_tasks.txt is missing");
+      return;
+    end
+    while ($fgets(line, file)) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      count = $sscanf(line, "%d %d %d", beats, groups, seed);
+      if (count != 3)
+        continue;
+      model_serial.push_back(new_task(0, beats, groups, 0, seed));
+    end
+    $fclose(file);
+
+    file = $fopen("tests/cases/model_expect.txt", "r");
+    if (file == 0) begin
+      fail("tests/cases/model_expect.txt is missing");
+      return;
+    end
+    count = 0;
+    while ($fgets(line, file)) begin
+      int read;
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      read = $sscanf(line, "%d %d %d %d %d %d %d", core, ordinal, fields[0], fields[1], fields[2], fields[3], fields[4]);
+      if (read != 7)
+        continue;
+      if (core < 0 || core >= CORES || ordinal < 0 || ordinal >= model_serial.size()) begin
+        fail($sformatf("model_expect.txt line names core %0d task %0d", core, ordinal));
+        continue;
+      end
+      entry.ordinal = ordinal;
+      entry.beat_valid = fields[0] != 0;
+      entry.beat = fields[1];
+      entry.group_valid = fields[2] != 0;
+      entry.group = fields[3];
+      entry.last = fields[4] != 0;
+      model_expect[core].push_back(entry);
+      count++;
+    end
+    $fclose(file);
+    if (model_serial.size() == 0 || count == 0) begin
+      fail("the model case files hold no tasks or no transfers");
+      return;
+    end
+    note($sformatf("%0d model tasks, %0d expected transfers", model_serial.size(), count));
+
+    wait_ports_idle(40000);
+    drain(40000);
+    for (int c = 0; c < CORES; c++)
+      if (model_expect[c].size() != 0)
+        fail($sformatf("core %0d missed %0d expected transfers", c, model_expect[c].size()));
+    check_counter(REG_TASKS_ACCEPTED, COUNT_ACCEPTED, 1);
+    check_counter(REG_GROUPS_LAUNCHED, COUNT_GROUPS, 1);
+    check_counter(REG_TASKS_SPILLED, COUNT_SPILLED, 1);
+  endtask
+
+  // ==========================================================================
+  // A large_task task among small ones with the store full
+  // ==========================================================================
+
+  static task automatic test_fairness();
+    int     large_task;
+    longint presented;
+    int     others;
+
+    reg_write(REG_CTRL, 32'h0);
+    set_ready(READY_NEVER);
+    for (int i = 0; i < 32; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, 7, 8, 0));
+    wait_ports_idle(4000);
+    wait_cycles(20);
+
+    large_task = new_task(0, 15, 8, 0);
+    for (int i = 0; i < 20; i++)
+      for (int p = 1; p < PORTS; p++)
+        void'(new_task(p, 7, 8, 0));
+    wait_cycles(50);
+    if (tasks[large_task].accepted)
+      fail("the large_task task was accepted with every chunk in use");
+    presented = tasks[large_task].t_present;
+    set_ready(READY_RANDOM, 60);
+    while (!tasks[large_task].accepted && cycle < presented + 6000)
+      @(clock_tick);
+    if (!tasks[large_task].accepted)
+      fail("the four-chunk task on port 0 was never granted while small tasks were");
+    else begin
+      others = 0;
+      foreach (epoch_serials[i]) begin
+        int y;
+        y = epoch_serials[i];
+        if (tasks[y].port != 0 && tasks[y].t_grant > presented && tasks[y].t_grant < tasks[large_task].t_grant)
+          others++;
+      end
+      note($sformatf("the four-chunk task waited %0d cycles, %0d other grants before it", tasks[large_task].t_grant - presented, others));
+      if (others > 3)
+        fail($sformatf("%0d tasks of other ports were granted while the four-chunk task waited", others));
+    end
+    wait_ports_idle(40000);
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+  endtask
+
+  // ==========================================================================
+  // Core reset shorter than a pclk period
+  // ==========================================================================
+
+  static task automatic test_short_reset();
+    reg_write(REG_SPILL_BASE, 32'h00_0777);
+    reg_write(REG_WATERMARK, 16);
+    reg_write(REG_CTRL, 32'h1);
+    slow_l2(70, 20);
+    set_ready(READY_RANDOM, 80);
+    for (int i = 0; i < 45; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(queue_random(p, 6));
+
+    // Between two pclk edges
+    wait_cycles(300);
+    @(pclk_tick);
+    core_reset(1.0, 3.5);
+    expect_ports_back();
+
+    // Shorter than a clk period, inside one cycle
+    wait_cycles(300);
+    @(clock_tick);
+    core_reset(0.3 * period_ns, 0.4);
+    expect_ports_back();
+
+    // Just under a pclk period, from right after an edge
+    wait_cycles(300);
+    @(pclk_tick);
+    core_reset(0.5, 9.0);
+    expect_ports_back();
+
+    wait_ports_idle(40000);
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+    check_shadows();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  static task automatic run(string name, int seed);
+    real limit_ns;
+
+    test_name = name;
+    seed_random(longint'(seed) * 1000003 + name.len() * 7919 + name[0]);
+    for (int p = 0; p < PORTS; p++) begin
+      bubble_percent[p] = 0;
+      port_current[p] = 0;
+      port_handshake[p] = -1;
+    end
+    for (int c = 0; c < CORES; c++) begin
+      ready_mode[c] = READY_ALWAYS;
+      ready_percent[c] = 100;
+      core_valid_seen[c] = 0;
+    end
+    last_activity = 0;
+    error_count = 0;
+    model_mode = 0;
+    axi_errors_total = 0;
+    errors_at_clear = 0;
+    decisions_checked = 0;
+    reads_accepted = 0;
+    l2_pending = 0;
+    for (int r = 0; r < RECORDS; r++)
+      record_owner[r] = 0;
+
+    // Both resets, each with a falling edge so that the synchronizers act
+    #1.0;
+    core_reset_n = 1'b0;
+    apb_reset_n = 1'b0;
+    #40.3;
+    apb_reset_n = 1'b1;
+    #5.1;
+    core_reset_n = 1'b1;
+    repeat (6)
+      @(pclk_tick);
+
+    limit_ns = 3.0e5;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: no verdict after %0.0f ns", limit_ns));
+        $display("BENCH FAIL test=%s: watchdog", name);
+        $finish;
+      end
+    join_none
+
+    note($sformatf("test %s seed %0d, clk period %0.3f ns", name, seed, period_ns));
+    check_register_errors();
+    check_shadows();
+    case (name)
+      "workload":      test_workload();
+      "random_spill":  test_random_spill();
+      "backpressure":  test_backpressure();
+      "reset_core":    test_reset_core();
+      "reset_apb":     test_reset_apb();
+      "axi_errors":    test_axi_errors();
+      "edge_sizes":    test_edge_sizes();
+      "full_store":    test_full_store();
+      "spill_toggle":  test_spill_toggle();
+      "model_cases":   test_model_cases();
+      "fairness":      test_fairness();
+      "short_reset":   test_short_reset();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+
+    note($sformatf("%0d tasks sent, %0d spill decisions bound by the watermark rule, %0d AXI error responses, %0d core resets",
+                   next_serial - 1, decisions_checked, axi_errors_total, reset_count - 1));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL test=%s: %0d errors", name, error_count);
+    $finish;
+  endtask
+
+endclass
