@@ -248,10 +248,13 @@ While ``launchN_valid`` is low every other output of the port is 0. While
 Every core receives its streams in launch order, one complete stream after
 another. A testbench can therefore check a run by finding one order of all
 launched tasks in which every core sees its tasks and in which the dealing rule
-holds from task to task. Streams to different cores are independent, and
-``launchN_ready`` low on one core holds no other core, except that a staged task
-delivers each payload beat to all its receiving cores together. Such a task
-holds its payload beats while any of its receiving cores is not ready.
+holds from task to task. A stream that has started on one core runs to its
+end whatever the other cores do, except that a staged task delivers each
+payload beat to all its receiving cores together and holds its payload beats
+while any of its receiving cores is not ready. The launch queue is served in
+order. A task whose receiving cores include a core that is held off by
+``launchN_ready`` waits at the head of the queue once that core's stream and
+its one waiting task are taken, and the tasks behind it wait with it.
 
 The first transfer of a resident task leaves at most 8 cycles after the
 acceptance of its last beat, when its receiving cores are ready and are not
@@ -337,8 +340,11 @@ ends the access phase. Reads of CTRL, WATERMARK, SPILL_BASE and STATUS complete
 in their first access cycle, and STATUS then shows the core-domain flag through
 a synchronizer. Writes of CTRL, WATERMARK, SPILL_BASE and STATUS and reads of
 the counters are carried to the core domain by a request and acknowledge, and
-complete within 8 ``pclk`` cycles while the core domain runs. A written value
-is in force in the core domain when ``apb_pready`` rises.
+complete within 8 ``pclk`` cycles while the core domain runs. The
+configuration load that follows the end of either reset goes first, so such an
+access that starts while the load is still owed completes within 16 ``pclk``
+cycles. A written value is in force in the core domain when ``apb_pready``
+rises.
 
 The access ends with ``apb_pslverr`` high in the following cases. A read of
 an unmapped address returns 0, and a write to an unmapped address or to a

@@ -96,30 +96,31 @@ module apb_regs (
   logic [31:0]      immediate_data;
   logic             immediate_error;
 
+  // The views of the clk domain ignore presetn, so they stay true through an APB reset
   sync_2ff u_sync_acknowledge (
     .clk      (pclk),
-    .rst_n    (presetn),
+    .rst_n    (1'b1),
     .data_in  (acknowledge_c),
     .data_out (acknowledge_sync)
   );
 
   sync_2ff u_sync_alive (
     .clk      (pclk),
-    .rst_n    (presetn),
+    .rst_n    (1'b1),
     .data_in  (alive_c),
     .data_out (alive_sync)
   );
 
   sync_2ff u_sync_load_request (
     .clk      (pclk),
-    .rst_n    (presetn),
+    .rst_n    (1'b1),
     .data_in  (load_request_c),
     .data_out (load_request_sync)
   );
 
   sync_2ff u_sync_error (
     .clk      (pclk),
-    .rst_n    (presetn),
+    .rst_n    (1'b1),
     .data_in  (error_seen_c),
     .data_out (error_sync)
   );

@@ -253,6 +253,25 @@ module athabasca
   logic [1:0]                      evt_axi_errors;
 
   // ==========================================================================
+  // APB reset seen by the core domain
+  // ==========================================================================
+
+  // The pclk side drops its loaded state only at a pclk edge, up to a pclk
+  // period after presetn falls. The asynchronously asserted APB reset is
+  // synchronized here instead, so first beats stop within three core cycles.
+  logic                            apb_alive;
+  logic                            config_ready;
+
+  sync_2ff u_sync_apb_reset (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .data_in  (apb_rst_n),
+    .data_out (apb_alive)
+  );
+
+  assign config_ready = cfg_loaded && apb_alive;
+
+  // ==========================================================================
   // Reservation allocator
   // ==========================================================================
 
@@ -303,7 +322,7 @@ module athabasca
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .cfg_loaded      (cfg_loaded),
+    .cfg_loaded      (config_ready),
     .task_valid      (task_valid),
     .task_ready      (task_ready),
     .task_data       (task_data),
@@ -325,6 +344,7 @@ module athabasca
     .bank_rd_port    (bank_rd_port),
     .read_demand     (read_demand),
     .head_first_read (head_first_read),
+    .queue_push      (lq_resident_push),
     .port_rd_valid     (port_rd_valid),
     .port_rd_data      (port_rd_data),
     .evt_task_accepted (evt_task_accepted),
@@ -338,7 +358,7 @@ module athabasca
   spill_path u_spill (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .cfg_loaded       (cfg_loaded),
+    .cfg_loaded       (config_ready),
     .task_valid       (task_valid),
     .task_data        (task_data),
     .header_beats     (header_beats),

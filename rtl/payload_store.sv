@@ -40,6 +40,7 @@ module payload_store
   input  logic [BANK_GROUPS-1:0][1:0]      bank_rd_port,
   input  logic                             read_demand,
   input  logic                             head_first_read,
+  input  logic                             queue_push,
   output logic [PORTS-1:0]                 port_rd_valid,
   output logic [PORTS-1:0][BEAT_BITS-1:0]  port_rd_data,
 
@@ -147,17 +148,17 @@ module payload_store
   logic [1:0]              take_fill;
 
   // Priority among waiting ports, from registers only. A port passed over
-  // once goes first, so a middle chunk cannot starve behind a run of last
-  // chunks; then a task's last chunk goes ahead of other chunks; then round
-  // robin.
+  // once goes first, then a task's last chunk, then round robin. Passed ports
+  // rank by rotation alone: with the last-chunk order among them, one-beat
+  // tasks passed over once would still overtake a passed middle chunk.
   for (genvar p = 0; p < PORTS; p++) begin : g_ahead
     for (genvar q = 0; q < PORTS; q++) begin : g_other
       logic [1:0] rank_p;
       logic [1:0] rank_q;
       logic       rotation_ahead;
 
-      assign rank_p           = {slot_passed[p], slot_last[p]};
-      assign rank_q           = {slot_passed[q], slot_last[q]};
+      assign rank_p           = {slot_passed[p], slot_last[p] && !slot_passed[p]};
+      assign rank_q           = {slot_passed[q], slot_last[q] && !slot_passed[q]};
       assign rotation_ahead   = (2'(q) - slot_pointer) < (2'(p) - slot_pointer);
       assign slot_ahead[p][q] = (rank_q > rank_p) || ((rank_q == rank_p) && rotation_ahead);
     end
@@ -195,10 +196,11 @@ module payload_store
   // A slot blocks its bank groups in the next cycle. It is granted when no
   // stream wants a read, or when no group has been blocked for the whole
   // window, which keeps a share of the cycles for reads under any ingress
-  // load.
+  // load. A task entering the launch queue now issues its first read in the
+  // next cycle, so its push counts as read demand for that cycle.
   assign slot_busy    = (BANK_GROUPS == 3) && take_any && (take_fill == 2'd3);
   assign slot_forced  = !(|bank_block) && !(|block_history);
-  assign slot_allowed = !slot_busy && (slot_forced || (!read_demand && !head_first_read));
+  assign slot_allowed = !slot_busy && (slot_forced || (!read_demand && !head_first_read && !queue_push));
   assign slot_next    = slot_allowed ? slot_pick : '0;
 
   always_comb begin

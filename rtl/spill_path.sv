@@ -682,7 +682,7 @@ module spill_path
   assign r_line_done    = r_handshake && land_odd;
   assign land_last_line = land_line == staged_lines[staged_read[2:0]];
   assign land_discard   = land_odd && land_last_line && staged_single[staged_read[2:0]];
-  assign land_final     = land_last_line && (staged_single[staged_read[2:0]] ? !land_odd : land_odd);
+  assign land_final     = land_last_line && land_odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -717,11 +717,14 @@ module spill_path
     end
   end
 
-  // R beats wait in a two-entry buffer for their staging macro
+  // R beats wait in a two-entry buffer for their staging macro. The unused
+  // second beat of a task's last line passes the buffer without a write, so
+  // the task enters the launch order after its last R beat and not before.
   logic [1:0][255:0]            rbuf_data;
   logic [1:0]                   rbuf_odd;
   logic [1:0][5:0]              rbuf_slot;
   logic [1:0]                   rbuf_final;
+  logic [1:0]                   rbuf_discard;
   logic [1:0][RECORD_BITS-1:0]  rbuf_record;
   logic [1:0]                   rbuf_write;
   logic [1:0]                   rbuf_read;
@@ -730,7 +733,7 @@ module spill_path
   logic [1:0]                   rbuf_count_next;
   logic                         rbuf_valid;
 
-  assign rbuf_push       = r_handshake && !land_discard;
+  assign rbuf_push       = r_handshake;
   assign rbuf_valid      = rbuf_write != rbuf_read;
   assign rbuf_count_next = 2'(rbuf_write - rbuf_read) + 2'(rbuf_push) - 2'(rbuf_pop);
 
@@ -750,11 +753,12 @@ module spill_path
 
   always_ff @(posedge clk) begin
     if (rbuf_push) begin
-      rbuf_data[rbuf_write[0]]   <= l2_rdata;
-      rbuf_odd[rbuf_write[0]]    <= land_odd;
-      rbuf_slot[rbuf_write[0]]   <= land_slot;
-      rbuf_final[rbuf_write[0]]  <= land_final;
-      rbuf_record[rbuf_write[0]] <= staged_record[staged_read[2:0]];
+      rbuf_data[rbuf_write[0]]    <= l2_rdata;
+      rbuf_odd[rbuf_write[0]]     <= land_odd;
+      rbuf_slot[rbuf_write[0]]    <= land_slot;
+      rbuf_final[rbuf_write[0]]   <= land_final;
+      rbuf_discard[rbuf_write[0]] <= land_discard;
+      rbuf_record[rbuf_write[0]]  <= staged_record[staged_read[2:0]];
     end
   end
 
@@ -768,6 +772,7 @@ module spill_path
   logic                   stage_odd;
   logic [5:0]             stage_start;
   logic                   rbuf_head_odd;
+  logic                   rbuf_head_discard;
   logic [1:0]             stage_enable;
   logic [1:0]             stage_write;
   logic [1:0][5:0]        stage_address;
@@ -780,9 +785,10 @@ module spill_path
   logic [255:0]           stage_odd_data;
 
   // The expander's lockstep read always wins; an R beat waits for its macro
-  assign rbuf_head_odd = rbuf_odd[rbuf_read[0]];
-  assign rbuf_pop      = rbuf_valid && !(stage_rd_valid && (stage_odd == rbuf_head_odd));
-  assign stage_freed   = stage_rd_valid && stage_rd_last ? 7'(6'(stage_line - stage_start)) + 7'd1 : 7'd0;
+  assign rbuf_head_odd     = rbuf_odd[rbuf_read[0]];
+  assign rbuf_head_discard = rbuf_discard[rbuf_read[0]];
+  assign rbuf_pop          = rbuf_valid && (rbuf_head_discard || !(stage_rd_valid && (stage_odd == rbuf_head_odd)));
+  assign stage_freed       = stage_rd_valid && stage_rd_last ? 7'(6'(stage_line - stage_start)) + 7'd1 : 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -811,7 +817,7 @@ module spill_path
         logic read;
         logic write;
         read  = stage_rd_valid && (stage_odd == m[0]);
-        write = rbuf_pop && (rbuf_head_odd == m[0]);
+        write = rbuf_pop && !rbuf_head_discard && (rbuf_head_odd == m[0]);
         stage_enable[m] <= read || write;
         stage_write[m]  <= write;
       end

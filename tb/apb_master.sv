@@ -30,11 +30,15 @@ module apb_master
     apb_busy = 0;
   end
 
-  assign psel = apb_sel;
-  assign penable = apb_enable;
-  assign pwrite = apb_write;
-  assign paddr = apb_address;
-  assign pwdata = apb_write_data;
+  // Pins copied from the package at the falling edge, since Verilator does
+  // not re-evaluate the design after a class method writes a package variable
+  always @(negedge pclk) begin
+    psel <= apb_sel;
+    penable <= apb_enable;
+    pwrite <= apb_write;
+    paddr <= apb_address;
+    pwdata <= apb_write_data;
+  end
 
   // pready stays low from presetn falling to the second pclk edge after it rises
   always @(posedge pclk or negedge presetn) begin

@@ -404,6 +404,9 @@ package athabasca_tb_pkg;
   config_event_t config_events [$];
   longint        config_initial [3] = '{0, 256, 0};
 
+  // Cycle of the latest release of either reset
+  longint last_reset_release = -100000;
+
   function automatic void config_change(int field, longint t_begin, longint t_end, longint value);
     config_event_t entry;
     entry.t_begin = t_begin;

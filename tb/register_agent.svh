@@ -75,15 +75,27 @@ class register_agent;
     bit          writable;
     int          field;
     logic [31:0] masked;
+    int          opened;
+    int          write_wait_limit;
     mapped = (address & 12'hFFC) <= REG_AXI_ERRORS;
+
+    // A handshake waits behind the configuration load owed after a reset
+    write_wait_limit = (cycle - last_reset_release < 200) ? 16 : 8;
     writable = (address & 12'hFFC) <= REG_STATUS;
-    register_agent::access(1, address, value, result, error);
-    if (error != !writable)
-      fail($sformatf("APB write to %h ended with pslverr %0b", address, error));
-    if (writable && register_agent::access_waits > 8)
-      fail($sformatf("APB write to %h took %0d wait cycles", address, register_agent::access_waits));
     field = register_field(address);
     masked = value & field_mask(address);
+    opened = config_events.size();
+
+    // The value may land at any time while the access runs, so its window opens now
+    if (field >= 0)
+      config_change(field, cycle, 64'h7FFF_FFFF_FFFF, masked);
+    register_agent::access(1, address, value, result, error);
+    if (field >= 0)
+      config_events.delete(opened);
+    if (error != !writable)
+      fail($sformatf("APB write to %h ended with pslverr %0b", address, error));
+    if (writable && register_agent::access_waits > write_wait_limit)
+      fail($sformatf("APB write to %h took %0d wait cycles", address, register_agent::access_waits));
     if (!error && field >= 0) begin
       config_change(field, register_agent::access_begin, register_agent::access_end + 1, masked);
       case (field)

@@ -131,6 +131,7 @@ class test_library extends register_agent;
     core_reset_n = 1'b0;
     #(width_ns);
     core_reset_n = 1'b1;
+    last_reset_release = cycle;
   endtask
 
   static function automatic bit first_beat_waiting();
@@ -334,7 +335,7 @@ class test_library extends register_agent;
     set_ready(READY_ALWAYS);
     drain(20000);
 
-    // One core held off: the others keep streaming
+    // One core held off: streams started on the others run to their end
     for (int held = 0; held < CORES; held++) begin
       set_ready(READY_ALWAYS);
       ready_mode[held] = READY_NEVER;
@@ -351,7 +352,7 @@ class test_library extends register_agent;
           foreach (epoch_serials[i]) begin
             int y;
             y = epoch_serials[i];
-            if (tasks[y].complete && tasks[y].groups >= 4 && tasks[y].t_complete < cycle - 40 && !tasks[y].done[c] && waiting == 0)
+            if (tasks[y].complete && !tasks[y].spilled && tasks[y].started[c] && !tasks[y].done[c] && waiting == 0)
               waiting = y;
           end
           if (waiting != 0 && cycle - core_valid_seen[c] > 40)
@@ -440,6 +441,7 @@ class test_library extends register_agent;
       @(pclk_tick);
     #1.7;
     core_reset_n = 1'b1;
+    last_reset_release = cycle;
     fork
       begin
         register_agent::access(0, REG_LINES_WRITTEN, 0, result, error);
@@ -477,6 +479,7 @@ class test_library extends register_agent;
     apb_reset_rise = -1;
     #(width_ns);
     apb_reset_n = 1'b1;
+    last_reset_release = cycle;
     apb_reset_rise = cycle;
     settle = cycle + longint'($ceil(10.0 * pclk_period_ns / period_ns)) + 4;
     config_change(FIELD_ENABLE, apb_reset_fall, settle, 0);
@@ -994,8 +997,10 @@ class test_library extends register_agent;
     apb_reset_n = 1'b0;
     #40.3;
     apb_reset_n = 1'b1;
+    last_reset_release = cycle;
     #5.1;
     core_reset_n = 1'b1;
+    last_reset_release = cycle;
     repeat (6)
       @(pclk_tick);
 
