@@ -239,7 +239,8 @@ last                1 on the final transfer of the stream, else 0
 task                record index of the task
 =================== ==========================================================
 
-While ``launchN_valid`` is low every other output of the port is 0. While
+While ``launchN_valid`` is low every other output of the port is 0, except
+in the cycle in which ``rst_n`` falls (section 8.1). While
 ``launchN_valid`` is high and ``launchN_ready`` is low the outputs are stable.
 
 4.2 Order and flow control
@@ -300,6 +301,14 @@ AR acceptance to the R beat with ``l2_rlast``. The R data is launched as
 returned, also when ``l2_rresp[1]`` is set, in which case the beat is counted
 and flagged. ``l2_rready`` can be low in any cycle, and is low in particular
 while the staging macro that the beat goes to is being read.
+
+The staging lines of a task are freed when its last payload beat is read for
+launch, before that beat reaches a launch port. When the oldest spilled task
+still to be read back has all its write responses and waits only for staging
+room, no earlier read burst waits on ``l2_arready`` and fewer than 32 read
+bursts are outstanding, its first read burst is presented on ``l2_ar`` no later
+than the cycle in which the last payload beat of the task that frees the room
+is first presented at a launch port.
 
 6 Registers
 ===========
@@ -377,7 +386,9 @@ task ports   ``taskN_ready`` falls with ``rst_n`` and stays low. Tasks that
              low until the configuration load from the ``pclk`` side has landed,
              within 10 ``pclk`` periods of the reset's release, and then each
              port discards beats until it sees a first beat.
-launch ports ``launchN_valid`` and every other output fall with ``rst_n``. A
+launch ports ``launchN_valid`` falls with ``rst_n``. The other outputs
+             may show the transfer that was at the port until the next rising
+             edge of ``clk`` and are 0 from that edge on. A
              stream that was cut is lost and gets no last transfer. After the
              reset the next transfer starts a new stream, dealt from core 0,
              of a task accepted after the reset.
@@ -410,14 +421,23 @@ given in the following table.
 ============ ==================================================================
 Port         During the reset, and after it
 ============ ==================================================================
-APB port     ``apb_pready`` is low from ``presetn`` falling until the second
-             rising edge of ``pclk`` after it rises. CTRL, WATERMARK and
+APB port     ``apb_pready`` is low from ``presetn`` falling through the
+             third rising edge of ``pclk`` after it rises. The APB unit leaves
+             reset at the second of these edges and answers from a register,
+             so an access set up in the first ``pclk`` cycle after ``presetn``
+             rises completes at the fourth rising edge at the earliest.
+             CTRL, WATERMARK and
              SPILL_BASE return to their reset values, so spill is disabled.
              STATUS and the counters keep their values.
 task ports   From at most 4 ``clk`` cycles after ``presetn`` falls until the
              reset values have been loaded into the core domain, within 10
              ``pclk`` periods after ``presetn`` rises, no first beat is accepted.
-             The beats of tasks already granted are still accepted.
+             The load request leaves the ``pclk`` side at the third rising
+             edge of ``pclk`` after ``presetn`` rises at the earliest and
+             passes a two-flop synchronizer on ``clk``, so no first beat is
+             accepted before the fourth rising edge of ``clk`` after that
+             ``pclk`` edge. The beats of tasks already granted are still
+             accepted.
 launch ports unaffected
 L2 ports     unaffected. Tasks in flight keep the spill base kept at their
              grant, so the reset moves no payload.

@@ -11,6 +11,7 @@ module allocator
   input  logic                           rst_n,
 
   // Configuration
+  input  logic                           cfg_loaded,
   input  logic                           cfg_spill_enable,
   input  logic [8:0]                     cfg_watermark,
   input  logic [BASE_BITS-1:0]           cfg_spill_base,
@@ -99,35 +100,74 @@ module allocator
   logic [4:0]                 spill_tasks;
   logic [1:0]                 grant_pointer;
 
-  logic [PORTS-1:0][2:0]      need;
   logic [PORTS-1:0]           need_spill;
   logic [PORTS-1:0]           grantable;
   logic [PORTS-1:0]           eligible;
   logic [PORTS-1:0]           head;
   logic [1:0]                 head_index;
   logic                       head_found;
+  logic [PORTS-1:0]           head_granted;
+  logic [PORTS-1:0]           head_resident;
   logic                       grant_now;
   logic                       grant_now_spilled;
+  logic                       thresholds_loaded;
 
-  // Fit and spill decision per port, in parallel
-  logic [PORTS-1:0][9:0]      total;
-  logic [8:0]                 released_chunks;
+  // Watermark thresholds
+  // Indexed by need - 1. They follow the configuration one cycle late, and
+  // grants wait for that cycle after each configuration load. A watermark
+  // write lands several cycles before its APB access completes, so the lag
+  // stays inside the window the specification leaves open.
+  logic [3:0][8:0]            spill_threshold;
+  logic [3:0]                 spill_always;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      spill_threshold[n] <= cfg_watermark - 9'(n);
+      spill_always[n]    <= cfg_watermark < 9'(n);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      thresholds_loaded <= 1'b0;
+    end else begin
+      thresholds_loaded <= cfg_loaded;
+    end
+  end
+
+  // Fit and spill tests per chunk count, from registers only
+  // A task of n + 1 chunks spills when chunks_in_use + n + 1 > WATERMARK,
+  // that is chunks_in_use >= WATERMARK - n, and fits when
+  // chunks_in_use <= CHUNKS - n - 1.
+  logic [3:0]                 over_count;
+  logic [3:0]                 fit_count;
+
+  for (genvar n = 0; n < 4; n++) begin : g_count
+    assign over_count[n] = spill_always[n] || (chunks_in_use >= spill_threshold[n]);
+    assign fit_count[n]  = chunks_in_use <= 9'(CHUNKS - n - 1);
+  end
+
+  // Chunk count of each port as a one-hot, from the header register
+  logic [PORTS-1:0][3:0]      need_select;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_fit
     logic       fits;
     logic       spill_room;
 
-    assign need[p]       = 3'(header_beats[p][3:2]) + 3'd1;
-    assign total[p]      = 10'(chunks_in_use) + 10'(need[p]);
-    assign need_spill[p] = cfg_spill_enable && (total[p] > 10'(cfg_watermark));
-    assign fits          = total[p] <= 10'(CHUNKS);
+    always_comb begin
+      need_select[p] = '0;
+      need_select[p][header_beats[p][3:2]] = 1'b1;
+    end
+
+    assign need_spill[p] = cfg_spill_enable && ((need_select[p] & over_count) != 4'd0);
+    assign fits          = (need_select[p] & fit_count) != 4'd0;
     assign spill_room    = (spill_tasks < 5'(SPILL_TASKS)) && spill_context_free[p];
     assign grantable[p]  = next_record_valid && (need_spill[p] ? spill_room : fits);
   end
 
   // The pointer stays on a port that does not fit, and no other port is
   // granted meanwhile, so a large task cannot be starved by small ones.
-  assign eligible = request & ~grant;
+  assign eligible = request & ~grant & {PORTS{thresholds_loaded}};
 
   ingress_pick u_grant_pick (
     .request (eligible),
@@ -137,8 +177,10 @@ module allocator
     .found   (head_found)
   );
 
-  assign grant_now         = head_found && grantable[head_index];
-  assign grant_now_spilled = need_spill[head_index];
+  assign head_granted      = head & grantable;
+  assign head_resident     = head_granted & ~need_spill;
+  assign grant_now         = head_granted != '0;
+  assign grant_now_spilled = (head & need_spill) != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,7 +188,7 @@ module allocator
       grant_spilled     <= 1'b0;
       grant_pointer     <= 2'd0;
     end else begin
-      grant             <= grant_now ? head : '0;
+      grant             <= head_granted;
       grant_spilled     <= grant_now_spilled;
       if (grant_now)
         grant_pointer <= head_index + 2'd1;
@@ -287,6 +329,7 @@ module allocator
 
   logic [CHUNKS-1:0]      chunk_release;
   logic [CHUNKS-1:0]      chunk_take;
+  logic [CHUNKS-1:0]      chunk_kept;
   logic [CHUNKS-1:0]      chunk_free_next;
   logic [RECORDS-1:0]     record_release;
   logic [RECORDS-1:0]     record_kept;
@@ -309,12 +352,18 @@ module allocator
   end
 
   assign chunk_take      = decode_chunk(next_chunk, take_any);
-  assign chunk_free_next = (chunk_free & ~chunk_take) | chunk_release;
+  assign chunk_kept      = chunk_free & ~chunk_take;
+  assign chunk_free_next = chunk_kept | chunk_release;
 
+  // The search leaves out this cycle's releases, which keeps the release
+  // table off the 256-bit search. A released chunk is offered one cycle
+  // later; the count-based grant still reserves it in the next cycle, and
+  // every reservation granted before the release is covered by the chunks
+  // that were free without it.
   find_first_set #(
     .WIDTH (CHUNKS)
   ) u_chunk_search (
-    .vector (chunk_free_next),
+    .vector (chunk_kept),
     .found  (chunk_search_found),
     .index  (chunk_search_index)
   );
@@ -343,15 +392,36 @@ module allocator
     .index  (record_taken_index)
   );
 
-  // Chunk count in use, with each port's grant added in advance
-  assign released_chunks = (rel_valid ? 9'(rel_chunk_count) : 9'd0)
-                         + (own_release ? 9'(own_release_count) : 9'd0);
+  // Chunk count in use
+  // Every possible grant is added in parallel with the releases, and the
+  // one-hot grant only selects the sum.
+  logic [2:0]            released_chunks;
+  logic [2:0]            own_released;
+  logic [3:0][8:0]       in_use_granted;
+  logic [8:0]            in_use_released;
+  logic [3:0]            granted_count;
+
+  assign released_chunks = rel_valid ? rel_chunk_count : 3'd0;
+  assign own_released    = own_release ? own_release_count : 3'd0;
+  assign in_use_released = chunks_in_use - 9'(released_chunks) - 9'(own_released);
+
+  for (genvar n = 0; n < 4; n++) begin : g_in_use
+    assign in_use_granted[n] = chunks_in_use + 9'(n + 1) - 9'(released_chunks) - 9'(own_released);
+  end
 
   always_comb begin
-    chunks_in_use_next = chunks_in_use - released_chunks;
+    granted_count = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (grant_now && !grant_now_spilled && head[p])
-        chunks_in_use_next = 9'(total[p]) - released_chunks;
+      if (head_resident[p])
+        granted_count = granted_count | need_select[p];
+    end
+  end
+
+  always_comb begin
+    chunks_in_use_next = (granted_count == 4'd0) ? in_use_released : 9'd0;
+    for (int n = 0; n < 4; n++) begin
+      if (granted_count[n])
+        chunks_in_use_next = chunks_in_use_next | in_use_granted[n];
     end
   end
 

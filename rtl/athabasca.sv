@@ -280,6 +280,7 @@ module athabasca
   ) u_alloc (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .cfg_loaded           (cfg_loaded),
     .cfg_spill_enable     (cfg_spill_enable),
     .cfg_watermark        (cfg_watermark),
     .cfg_spill_base       (cfg_spill_base),

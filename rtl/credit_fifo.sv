@@ -157,10 +157,13 @@ module credit_fifo
   // Launch port
   // ==========================================================================
 
-  // Fields are forced to zero when they carry nothing, and during reset
-  assign output_select = head_select & {CREDITS{rst_n}};
-  assign data_select   = payload_select & {CREDITS{rst_n}};
-  assign launch_valid  = |output_select;
+  // Only valid is gated by the reset. The fields are zeroed through the
+  // registered selects, so in the cycle in which the reset asserts they may
+  // still show the entry at the port while valid is already low; this keeps
+  // the reset tree off the 278 data outputs.
+  assign output_select = head_select;
+  assign data_select   = payload_select;
+  assign launch_valid  = (|head_select) & rst_n;
 
   always_comb begin
     head_transfer = '0;

@@ -157,12 +157,15 @@ module ingress_port (
   assign chunk_fill     = beat[1:0];
 
   // Chunk buffer, one gated clock per beat position
+  // The position of the next beat is free, so it takes the port's data in
+  // every cycle in which ready is high, and valid only moves the beat count.
+  // This keeps taskN_valid off the gate enables.
   for (genvar k = 0; k < 4; k++) begin : g_slot
     logic         slot_enable;
     logic         slot_clk;
     logic [255:0] slot_data;
 
-    assign slot_enable = accepted && (state == STREAM) && !spilled && (beat[1:0] == 2'(k));
+    assign slot_enable = ready_q && (state == STREAM) && !spilled && (beat[1:0] == 2'(k));
 
     clock_gate u_gate (
       .clk         (clk),

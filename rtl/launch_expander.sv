@@ -192,7 +192,8 @@ module launch_expander
   launch_queue u_queue (
     .clk           (clk),
     .rst_n         (rst_n),
-    .first_push    (lq_resident_push && !resident_bypass),
+    .first_push    (lq_resident_push),
+    .first_bypass  (resident_bypass),
     .first_record  (lq_resident_record),
     .second_push   (lq_staged_push),
     .second_record (lq_staged_record),

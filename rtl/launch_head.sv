@@ -179,8 +179,10 @@ module launch_head
     end
   end
 
+  // The head register reloads whenever it is free, so its enable waits only
+  // for dispatch; without a load the content is dropped with head_valid.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (head_free) begin
       head <= load_task;
     end
   end

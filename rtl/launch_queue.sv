@@ -6,6 +6,7 @@ module launch_queue (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       first_push,
+  input  logic       first_bypass,
   input  logic [6:0] first_record,
   input  logic       second_push,
   input  logic [6:0] second_record,
@@ -24,8 +25,10 @@ module launch_queue (
   assign following_pointer = write_pointer + 7'd1;
   assign push_count        = {1'b0, first_push} + {1'b0, second_push};
 
-  // Resident push goes ahead of the staged push. Both candidate entries are
-  // decoded from the pointer, so the late first push only picks between them.
+  // Resident push goes ahead of the staged push. A resident task that goes
+  // straight to the head is still written and then skipped by the read
+  // pointer, so the late bypass decision only moves the pointers and never
+  // reaches the entry enables.
   for (genvar e = 0; e < 128; e++) begin : g_entry
     logic [6:0] record;
     logic       write_here;
@@ -53,8 +56,8 @@ module launch_queue (
       count         <= '0;
     end else begin
       write_pointer <= write_pointer + {5'd0, push_count};
-      read_pointer  <= read_pointer + {6'd0, pop};
-      count         <= count + {6'd0, push_count} - {7'd0, pop};
+      read_pointer  <= read_pointer + {6'd0, pop || first_bypass};
+      count         <= count + {6'd0, push_count} - {7'd0, pop || first_bypass};
     end
   end
 
@@ -64,8 +67,9 @@ module launch_queue (
   // One entry per record, so the queue never holds more than 128
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (count + {6'd0, push_count} - {7'd0, pop} <= 8'd128);
+      assert (count + {6'd0, push_count} - {7'd0, pop || first_bypass} <= 8'd128);
       assert (!(pop && empty));
+      assert (!(first_bypass && !(first_push && empty && !pop)));
     end
   end
 

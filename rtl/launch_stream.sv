@@ -61,6 +61,12 @@ module launch_stream
   logic                  promote;
   logic                  refill;
   logic                  start;
+  logic                  advance;
+  logic                  current_slot;
+  stream_task_t [1:0]    task_slot;
+  logic                  take_start;
+  stream_task_t          start_task;
+  logic [9:0]            start_location;
 
   // ==========================================================================
   // Beat location
@@ -171,13 +177,53 @@ module launch_stream
     end
   end
 
-  // Task fields and the location of the next transfer
+  // Task slots
+  // The current and the waiting task sit in two slots named by a pointer.
+  // A free slot takes the head task in every cycle, and a finishing stream
+  // only flips the pointer, which keeps dispatch and the bank grant off the
+  // enables of the wide task fields.
   always_ff @(posedge clk) begin
-    if (keep) begin
-      if (dispatch || dispatch_staged) begin
-        waiting_task <= dispatch_task;
+    if (!rst_n) begin
+      current_slot <= 1'b0;
+    end else if (current_valid && finish) begin
+      current_slot <= !current_slot;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_task_slot
+    logic slot_free;
+
+    assign slot_free = (current_slot == 1'(k)) ? !current_valid : !waiting_valid;
+
+    always_ff @(posedge clk) begin
+      if (slot_free) begin
+        task_slot[k] <= dispatch_task;
       end
-      if (issue) begin
+    end
+  end
+
+  assign current_task = task_slot[current_slot];
+  assign waiting_task = task_slot[!current_slot];
+
+  // Location of the next transfer
+  // The start of the next task is selected from registers, so issue only
+  // picks between it, the following transfer and the held one.
+
+  assign start_task     = waiting_valid ? waiting_task : dispatch_task;
+  assign start_location = waiting_valid ? waiting_location : dispatch_location;
+  assign advance        = !current_valid || issue || (current_staged && staged_finish);
+  assign take_start     = current_valid ? (current_staged || current_last) : !issue;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (take_start) begin
+        current_index <= '0;
+        current_first <= 1'b1;
+        current_last  <= start_task.final_index == '0;
+        current_read  <= 1'b1;
+        current_group <= start_location[9:8];
+        current_row   <= start_location[7:0];
+      end else begin
         current_index <= following_index[INDEX_BITS-1:0];
         current_first <= 1'b0;
         current_last  <= following_last;
@@ -185,30 +231,6 @@ module launch_stream
         current_group <= following_location[9:8];
         current_row   <= following_location[7:0];
       end
-    end else if (promote) begin
-      current_task  <= waiting_task;
-      current_index <= '0;
-      current_first <= 1'b1;
-      current_last  <= waiting_task.final_index == '0;
-      current_read  <= 1'b1;
-      current_group <= waiting_location[9:8];
-      current_row   <= waiting_location[7:0];
-    end else if (start && issue) begin
-      current_task  <= dispatch_task;
-      current_index <= following_index[INDEX_BITS-1:0];
-      current_first <= 1'b0;
-      current_last  <= following_last;
-      current_read  <= following_read;
-      current_group <= following_location[9:8];
-      current_row   <= following_location[7:0];
-    end else if (refill || start || dispatch_staged) begin
-      current_task  <= dispatch_task;
-      current_index <= '0;
-      current_first <= 1'b1;
-      current_last  <= dispatch_task.final_index == '0;
-      current_read  <= 1'b1;
-      current_group <= dispatch_location[9:8];
-      current_row   <= dispatch_location[7:0];
     end
   end
 

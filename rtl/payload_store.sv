@@ -92,17 +92,30 @@ module payload_store
   // Task counters
   // Up to four first beats can be taken in one cycle, but reservations limit
   // them to one a cycle on average, so the excess waits in small counts.
+  // The handshakes are registered first to keep taskN_valid off the adders.
+  logic [PORTS-1:0] first_accepted_q;
+  logic [PORTS-1:0] first_spilled_q;
   logic [3:0] accepted_pending;
   logic [3:0] spilled_pending;
   logic [3:0] accepted_total;
   logic [3:0] spilled_total;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_accepted_q <= '0;
+      first_spilled_q  <= '0;
+    end else begin
+      first_accepted_q <= first_accepted;
+      first_spilled_q  <= first_accepted & stream_spilled;
+    end
+  end
+
   always_comb begin
     accepted_total = accepted_pending;
     spilled_total  = spilled_pending;
     for (int p = 0; p < PORTS; p++) begin
-      accepted_total = accepted_total + 4'(first_accepted[p]);
-      spilled_total  = spilled_total + 4'(first_accepted[p] && stream_spilled[p]);
+      accepted_total = accepted_total + 4'(first_accepted_q[p]);
+      spilled_total  = spilled_total + 4'(first_spilled_q[p]);
     end
   end
 

@@ -60,17 +60,30 @@ module release_table
   // Release
   // ==========================================================================
 
-  // One release a cycle, lowest slot first
+  // One release a cycle, lowest slot first. The choice is made a cycle
+  // ahead from the next state of the slots and registered, so the release
+  // outputs start from a one-hot register.
+  logic [SLOTS-1:0][3:0]      remaining_next;
+  logic [SLOTS-1:0]           release_next;
+
   always_comb begin
     logic found;
-    found          = 1'b0;
-    release_select = '0;
+    found        = 1'b0;
+    release_next = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      done[k] = valid[k] && (remaining[k] == 4'd0);
+      done[k] = valid_next[k] && (remaining_next[k] == 4'd0);
       if (done[k] && !found) begin
-        release_select[k] = 1'b1;
-        found             = 1'b1;
+        release_next[k] = 1'b1;
+        found           = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_select <= '0;
+    end else begin
+      release_select <= release_next;
     end
   end
 
@@ -128,13 +141,13 @@ module release_table
       assign finished[p] = accept_last[p] && (accept_slot[p] == SLOT_BITS'(k));
     end
 
+    assign remaining_next[k] = allocate_select[k] ? allocate_receive : remaining[k] & ~finished;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         remaining[k] <= '0;
-      end else if (allocate_select[k]) begin
-        remaining[k] <= allocate_receive;
       end else begin
-        remaining[k] <= remaining[k] & ~finished;
+        remaining[k] <= remaining_next[k];
       end
     end
 

@@ -267,6 +267,7 @@ module spill_path
   logic                   drain_macro_busy;
   logic                   drain_credit;
   logic                   drain_go;
+  logic [2:0]             w_held;
   logic [6:0]             aw_done_pointer;
 
   logic                   pipe1_valid;
@@ -375,10 +376,16 @@ module spill_path
   assign drain_zero       = drain_odd && drain_single;
   assign drain_available  = order_drain != aw_done_pointer;
   assign w_pop            = w_valid_q && l2_wready;
-  assign drain_credit     = (3'(w_count) - 3'(w_pop) + 3'(pipe1_valid) + 3'(pipe2_valid)) < 3'd3;
+  // Both outcomes of the W handshake are counted ahead, so l2_wready only
+  // selects between them
+  assign w_held           = 3'(w_count) + 3'(pipe1_valid) + 3'(pipe2_valid);
+  assign drain_credit     = w_pop ? (w_held < 3'd4) : (w_held < 3'd3);
 
   // A buffer read yields to an ingress write of the same macro
-  assign drain_macro_busy = accept_any && (accept_odd == drain_odd);
+  // The macro test uses the registered beat grant rather than the handshake,
+  // which keeps taskN_valid out of the drain decision. A grant that meets a
+  // low valid costs the drain one cycle.
+  assign drain_macro_busy = (beat_grant != '0) && (accept_odd == drain_odd);
   assign drain_go         = drain_available && drain_credit && (drain_zero || !drain_macro_busy);
 
   always_ff @(posedge clk) begin
@@ -751,8 +758,11 @@ module spill_path
     end
   end
 
+  // The free entry at the write pointer takes the R channel in every cycle
+  // in which rready is high, and the handshake only moves the pointer. This
+  // keeps l2_rvalid off the enables of the 512 data flops.
   always_ff @(posedge clk) begin
-    if (rbuf_push) begin
+    if (rready_q) begin
       rbuf_data[rbuf_write[0]]    <= l2_rdata;
       rbuf_odd[rbuf_write[0]]     <= land_odd;
       rbuf_slot[rbuf_write[0]]    <= land_slot;

@@ -40,17 +40,30 @@ module apb_master
     pwdata <= apb_write_data;
   end
 
-  // pready stays low from presetn falling to the second pclk edge after it rises
+  // Edges counted from presetn rising
   always @(posedge pclk or negedge presetn) begin
-    if (!presetn)
+    if (!presetn) begin
       edges_since_reset <= 0;
-    else if (edges_since_reset < 100)
+      apb_reset_open = 64'h7FFF_FFFF_FFFF_FFFF;
+    end else if (edges_since_reset < 100) begin
       edges_since_reset <= edges_since_reset + 1;
+    end
   end
 
+  // The APB unit leaves reset at the second edge after presetn rises and
+  // answers from a register, so an access set up in the first cycle after
+  // the reset completes at the fourth edge at the earliest
   always @(posedge pclk) begin
-    if (checks_on && (!presetn || edges_since_reset < 2) && pready)
-      fail("apb_pready high during the APB reset");
+    if (checks_on && (!presetn || edges_since_reset < 3) && pready)
+      fail("apb_pready high during the APB reset or at one of the first three pclk edges after it");
+    if (presetn && edges_since_reset == 1 && psel && !penable)
+      apb_early_access = 1;
+
+    // The reload request leaves at the third edge at the earliest and then
+    // passes two clk flops; one clk edge of margin covers coincident edges
+    if (presetn && edges_since_reset == 2)
+      apb_reset_open = cycle + 1;
+
     apb_read_data = prdata;
     apb_ready = pready;
     apb_error = pslverr;

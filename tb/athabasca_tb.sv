@@ -354,12 +354,20 @@ module athabasca_tb;
     for (int i = 0; i < 4; i++) begin
       if (task_ready[i])
         fail($sformatf("task%0d_ready did not fall with rst_n", i));
-      if (launch_valid[i] || launch_data[i] != '0 || launch_task[i] != '0 || launch_group[i] != '0
-          || launch_group_valid[i] || launch_beat[i] != '0 || launch_beat_valid[i] || launch_last[i])
-        fail($sformatf("launch%0d outputs did not fall with rst_n", i));
+      if (launch_valid[i])
+        fail($sformatf("launch%0d_valid did not fall with rst_n", i));
     end
     if (l2_awvalid || l2_wvalid || l2_arvalid || l2_bready || l2_rready)
       fail("L2 valid or ready outputs did not fall with rst_n");
+
+    // The other launch fields may hold until the next clock edge
+    @(posedge clk);
+    #0.02;
+    for (int i = 0; i < 4; i++) begin
+      if (launch_valid[i] || launch_data[i] != '0 || launch_task[i] != '0 || launch_group[i] != '0
+          || launch_group_valid[i] || launch_beat[i] != '0 || launch_beat_valid[i] || launch_last[i])
+        fail($sformatf("launch%0d outputs not zero after the first clock edge of the core reset", i));
+    end
   end
 
   // ==========================================================================

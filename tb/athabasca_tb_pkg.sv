@@ -43,6 +43,8 @@ package athabasca_tb_pkg;
   int     reset_count;
   longint apb_reset_fall = -1;
   longint apb_reset_rise = -1;
+  longint apb_reset_open = -1;
+  bit     apb_early_access;
 
   // Register map
   localparam logic [11:0] REG_CTRL            = 12'h000;
@@ -233,6 +235,7 @@ package athabasca_tb_pkg;
     longint t_last_response;
     longint t_first_read;
     longint t_read_done;
+    longint t_payload_end;
     // launch side
     int     start_core;
     bit     started  [CORES];
@@ -314,6 +317,7 @@ package athabasca_tb_pkg;
     info.t_last_response = -1;
     info.t_first_read    = -1;
     info.t_read_done     = -1;
+    info.t_payload_end   = -1;
     info.start_core      = -1;
     for (int c = 0; c < CORES; c++) begin
       info.started[c]  = 0;

@@ -69,9 +69,17 @@ module launch_monitor
       (valid && !ready) |=> (valid && $stable(now)))
     else fail($sformatf("core %0d: transfer changed or withdrawn while launch%0d_ready was low", CORE, CORE));
 
-  idle_fields_zero : assert property (@(posedge clk) disable iff (!checks_on)
-      !valid |-> (now == '0))
-    else fail($sformatf("core %0d: launch outputs not zero while valid is low", CORE));
+  // Fields other than valid may hold in the cycle in which rst_n falls
+  bit reset_fell;
+
+  always @(negedge rst_n)
+    reset_fell = 1;
+
+  always @(posedge clk) begin
+    if (checks_on && !reset_fell && !valid && now != '0)
+      fail($sformatf("core %0d: launch outputs not zero while valid is low", CORE));
+    reset_fell = 0;
+  end
 
   // ==========================================================================
   // Stream checks
@@ -137,6 +145,8 @@ module launch_monitor
     if (beat_valid) begin
       check_field(beat == 4'(index), "beat index");
       check_field(data == expected_beat(serial, index), "payload data");
+      if (index == tasks[serial].beats && (tasks[serial].t_payload_end < 0 || cycle < tasks[serial].t_payload_end))
+        tasks[serial].t_payload_end = cycle;
     end
     check_field(group_valid == (index < count), "group_valid");
     if (group_valid)

@@ -56,8 +56,8 @@ module task_source
       tasks[serial].t_grant = cycle;
       epoch_serials.push_back(serial);
       counts[COUNT_ACCEPTED]++;
-      if (apb_reset_fall >= 0 && cycle >= apb_reset_fall + 4 && (apb_reset_rise < 0 || cycle <= apb_reset_rise))
-        fail($sformatf("port %0d accepted the first beat of task %0d during an APB reset", PORT, serial));
+      if (apb_reset_fall >= 0 && cycle >= apb_reset_fall + 4 && cycle <= apb_reset_open)
+        fail($sformatf("port %0d accepted the first beat of task %0d before the reload after an APB reset could land", PORT, serial));
     end
     if (tasks[serial].epoch == epoch && beat == tasks[serial].beats) begin
       tasks[serial].complete = 1;

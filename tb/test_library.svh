@@ -477,6 +477,7 @@ class test_library extends register_agent;
     apb_reset_n = 1'b0;
     apb_reset_fall = cycle;
     apb_reset_rise = -1;
+    apb_early_access = 0;
     #(width_ns);
     apb_reset_n = 1'b1;
     last_reset_release = cycle;
@@ -490,10 +491,22 @@ class test_library extends register_agent;
     shadow_base = 0;
   endtask
 
+  // A first beat is accepted within 10 pclk periods after presetn rises
+  static task automatic expect_first_beat(longint accepted);
+    longint limit;
+    limit = apb_reset_rise + longint'($ceil(10.0 * pclk_period_ns / period_ns)) + 8;
+    while (cycle <= limit && counts[COUNT_ACCEPTED] == accepted)
+      @(clock_tick);
+    if (counts[COUNT_ACCEPTED] == accepted && first_beat_waiting())
+      fail("no first beat accepted within 10 pclk periods after the APB reset");
+  endtask
+
   static task automatic test_reset_apb();
     logic [31:0] result;
     bit          error;
     longint      accepted;
+    int          held [PORTS];
+    longint      first_grant;
 
     reg_write(REG_SPILL_BASE, 32'h00_0A11);
     reg_write(REG_WATERMARK, 10);
@@ -519,15 +532,10 @@ class test_library extends register_agent;
         register_agent::access(0, REG_WATERMARK, 0, result, error);
         if (error || result != 32'h100)
           fail($sformatf("WATERMARK read right after the APB reset gave %h, pslverr %0b", result, error));
+        if (!apb_early_access)
+          fail("the WATERMARK read was not set up in the first pclk cycle after the APB reset");
       end
-      begin
-        longint limit;
-        limit = cycle + longint'($ceil(10.0 * pclk_period_ns / period_ns)) + 8;
-        while (cycle <= limit && counts[COUNT_ACCEPTED] == accepted)
-          @(clock_tick);
-        if (counts[COUNT_ACCEPTED] == accepted && first_beat_waiting())
-          fail("no first beat accepted within 10 pclk periods after the APB reset");
-      end
+      expect_first_beat(accepted);
     join
     check_shadows();
     check_counters(0);
@@ -544,9 +552,34 @@ class test_library extends register_agent;
     reg_write(REG_CTRL, 32'h1);
     check_config(REG_WATERMARK, 6);
     check_config(REG_SPILL_BASE, 0);
-
     wait_ports_idle(40000);
+
+    // First beats presented during a third APB reset wait for the reload
     set_ready(READY_ALWAYS);
+    drain(20000);
+    accepted = counts[COUNT_ACCEPTED];
+    fork
+      apb_reset_pulse(32.0);
+      begin
+        @(pclk_tick);
+        #3.0;
+        wait_cycles(5);
+        for (int p = 0; p < PORTS; p++)
+          held[p] = new_task(p, random_range(0, 7), random_range(1, 8), 0);
+      end
+    join
+    while (cycle <= apb_reset_open + 1)
+      @(clock_tick);
+    if (counts[COUNT_ACCEPTED] != accepted || !first_beat_waiting())
+      fail("no first beat was held through the APB reset until the reload could land");
+    expect_first_beat(accepted);
+    wait_ports_idle(40000);
+    first_grant = tasks[held[0]].t_grant;
+    for (int p = 1; p < PORTS; p++)
+      if (tasks[held[p]].t_grant < first_grant)
+        first_grant = tasks[held[p]].t_grant;
+    note($sformatf("APB reset from cycle %0d to %0d, reload could land after cycle %0d, first held beat accepted in cycle %0d",
+                   apb_reset_fall, apb_reset_rise, apb_reset_open, first_grant));
     finish_epoch();
     check_shadows();
   endtask
@@ -683,11 +716,56 @@ class test_library extends register_agent;
   // Full store, records and buffers
   // ==========================================================================
 
+  // Spilled tasks of one size read back through a full staging buffer. Each
+  // waits for the lines of the task one buffer's worth ahead of it, and its
+  // first read burst comes no later than that task's last payload beat is
+  // presented at the launch ports. The read address channel is always ready.
+  static function automatic void check_staging_reuse(int first, int last);
+    int order [$];
+    int lines;
+    int depth;
+    int checked;
+    for (int y = first; y < last; y++)
+      if (tasks.exists(y) && tasks[y].spilled && tasks[y].groups > 0 && tasks[y].t_first_read >= 0)
+        order.push_back(y);
+    order.sort() with (tasks[item].t_first_read);
+    if (order.size() == 0) begin
+      fail("no spilled task was read back in the staging run");
+      return;
+    end
+    lines = lines_of(tasks[order[0]].beats);
+    depth = STAGING_LINES / lines;
+    checked = 0;
+    for (int j = depth; j < order.size(); j++) begin
+      int     freeing;
+      int     waiting;
+      longint freed;
+      freeing = order[j - depth];
+      waiting = order[j];
+      freed = tasks[freeing].t_payload_end;
+      if (lines_of(tasks[waiting].beats) != lines || freed < 0)
+        continue;
+
+      // Only a task that was written and next in line waits for room alone
+      if (tasks[waiting].t_last_response + 8 > freed || tasks[order[j - 1]].t_first_read + lines + 8 > freed)
+        continue;
+      checked++;
+      if (tasks[waiting].t_first_read > freed)
+        fail($sformatf("task %0d waiting for staging room issued its first read in cycle %0d, after the last payload beat of task %0d, which frees the room, in cycle %0d",
+                       waiting, tasks[waiting].t_first_read, freeing, freed));
+    end
+    note($sformatf("%0d read backs waited for staging room freed by a launch", checked));
+    if (checked < 8)
+      fail($sformatf("only %0d read backs waited for staging room", checked));
+  endfunction
+
   static task automatic test_full_store();
     longint accepted;
     longint beats_before;
     longint reads_before;
     longint last_accept;
+    int     first_staged;
+    int     first_small;
 
     reg_write(REG_CTRL, 32'h0);
 
@@ -757,7 +835,9 @@ class test_library extends register_agent;
 
     // Staging buffer full behind stalled launch ports
     set_ready(READY_NEVER);
+    ar_ready_percent = 100;
     reads_before = reads_accepted;
+    first_staged = next_serial;
     for (int i = 0; i < 6; i++)
       for (int p = 0; p < PORTS; p++)
         void'(new_task(p, 15, 4, 0));
@@ -769,6 +849,38 @@ class test_library extends register_agent;
       fail($sformatf("only %0d lines read back with the launch ports stalled", reads_accepted - reads_before));
     set_ready(READY_ALWAYS);
     wait_ports_idle(20000);
+    drain(20000);
+    check_staging_reuse(first_staged, next_serial);
+
+    // One-line spilled tasks piling up behind slow read data
+    set_ready(READY_NEVER);
+    r_delay_low = 150;
+    r_delay_high = 170;
+    first_small = next_serial;
+    for (int i = 0; i < 10; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(new_task(p, random_range(0, 1), random_range(1, 6), 0));
+    wait_cycles(900);
+    set_ready(READY_ALWAYS);
+    wait_ports_idle(20000);
+    drain(20000);
+    begin
+      longint first_return;
+      int     ready_count;
+      first_return = -1;
+      for (int y = first_small; y < next_serial; y++)
+        if (tasks[y].t_read_done >= 0 && (first_return < 0 || tasks[y].t_read_done < first_return))
+          first_return = tasks[y].t_read_done;
+      ready_count = 0;
+      for (int y = first_small; y < next_serial; y++)
+        if (tasks[y].spilled && tasks[y].t_last_response >= 0 && tasks[y].t_last_response < first_return)
+          ready_count++;
+      note($sformatf("%0d one-line tasks written back before the first read data returned in cycle %0d", ready_count, first_return));
+      if (ready_count < 16)
+        fail($sformatf("only %0d one-line tasks waited for read back behind slow read data", ready_count));
+    end
+    r_delay_low = 2;
+    r_delay_high = 8;
     finish_epoch();
   endtask
 
