@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/sdc/athabasca_func.sdc",
-      "flow/sdc/athabasca_shift.sdc"
+      "flow/sdc/athabasca_func.sdc"
     ]
   },
   "goal": {

@@ -10,7 +10,9 @@ worked case. Findings R1 to R18 come from the plan review and C1 to C5 from its
 second reading. The following table gives each failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Bench tests are
 named by their run (``test=NAME``), model tests by their pytest name, and flow
-runs as "run:". Every bench test and flow run is planned and has not been run.
+runs as "run:". Every bench run named here passes at the commit that the
+README's table names, and run numbers refer to the records in runs/. Items
+still marked planned have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +30,8 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
      - serious
      - Fixed offsets dropped. A rotating-priority arbiter grants each bank
        group to one stream per cycle.
-     - ``test=edge_sizes``, 1 to 16 beats, every stream checked beat by beat
-       (planned); ``test=model_cases`` (planned)
+     - ``test=edge_sizes``, 1 to 16 beats, every stream checked beat by beat;
+       ``test=model_cases``
    * - R2
      - A read lands three cycles after issue in a one-entry launch register, so
        a core that drops ready loses the beats already in flight.
@@ -37,7 +39,6 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
      - Credit FIFO of 5 entries per launch port, reads issued only against a
        free entry.
      - ``test=backpressure``, random ready on every launch port, scoreboarded
-       (planned)
    * - R3
      - With writes always first, ports sending one-beat tasks back to back
        write a chunk every cycle and no read is issued for about 130 cycles.
@@ -47,14 +48,13 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
        a write slot.
      - ``test=workload`` latency with the other ports streaming;
        ``test=edge_sizes`` saturating one-beat run checks launch progress
-       (planned)
    * - R4
      - A spilled task at the head of the launch queue holds resident tasks
        behind it for two L2 round trips.
      - serious
      - Spilled tasks wait in their own queue and join the launch order only
        when staged.
-     - ``test=random_spill``, resident latency under mixed spill (planned)
+     - ``test=random_spill``, resident latency under mixed spill
    * - R5
      - Offset streams read four beats of a staged task at once from two
        single-port staging macros that R beats also write.
@@ -62,27 +62,26 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
      - Staged tasks stream in lockstep, each beat read once for all cores, and
        an R beat waits while its macro is read.
      - ``test=random_spill`` with eight groups and back-to-back R bursts
-       (planned)
    * - R6
      - Four ports spilling 16-beat tasks bring four beats a cycle to a
        write-combining buffer drained at one beat a cycle.
      - serious
      - Spilled beats taken at most one per cycle against free buffer entries,
        and the spill rate is stated.
-     - ``test=random_spill``, all four ports spilling 16-beat tasks (planned)
+     - ``test=random_spill``, all four ports spilling 16-beat tasks
    * - R7
      - A 512-byte task needs four chunk indices at its first beat, and four
        chained find-first-sets lengthen the one-cycle allocator loop.
      - minor
      - Reservation by count, one index taken at each chunk write.
      - ``test=full_store`` with the assertion that allocate and release take
-       effect in the next cycle (planned)
+       effect in the next cycle
    * - R8
      - Under fixed offsets the fourth of four one-group tasks dealt to cores 0
        to 3 has its valid at cycle 9.
      - serious
      - The arbiter of R1 replaces the offsets, so an idle path reads at once.
-     - ``test=workload``, one-group tasks dealt to each core (planned)
+     - ``test=workload``, one-group tasks dealt to each core
    * - R9
      - ``beats`` is the length minus one, so ceil(``beats`` / 4) gives a
        one-beat task no chunk and a five-beat task one chunk.
@@ -90,14 +89,13 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
      - ``beats`` div 4 + 1 chunks, and ``beats`` div 2 + 1 lines when
        spilled.
      - ``test=edge_sizes`` with 1, 4, 5, 8, 9, 13 and 16 beats, resident and
-       spilled (planned); model: ``test_chunk_and_line_counts``
+       spilled; model: ``test_chunk_and_line_counts``
    * - R10
      - After a core reset in mid-task the core carries on, and its next beat
        is taken as a first beat, so every later task on the port is misframed.
      - serious
      - ``taskN_first`` added, and a port discards beats until a first beat.
      - ``test=reset_core``, reset in mid-task, every later task checked
-       (planned)
    * - R11
      - A core reset drops AXI valids before their handshake and leaves up to
        32 reads owed, so the first prefetch after it launches old data.
@@ -105,14 +103,14 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
      - ``rst_n`` also resets the interconnect's port for the block, as the
        integration notes require.
      - ``test=reset_core`` with AW, W and AR outstanding, then the first spill
-       and prefetch checked (planned)
+       and prefetch checked
    * - R12
      - A record's line is written at one spill base, then an APB reset or
        base write changes the base and the prefetch reads another address.
      - serious
      - The base is kept in each task's record at its grant.
      - ``test=reset_apb`` and ``test=spill_toggle``, base rewritten with
-       spilled tasks in flight (planned); model:
+       spilled tasks in flight; model:
        ``test_base_is_captured_at_reservation``
    * - R13
      - Three bank groups hold 192 chunks, but the free list and watermark
@@ -137,7 +135,7 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
        group without its payload and waiting behind an earlier task on the
        same cores is throughput.
      - ``test=workload``, ``FIGURE launch_latency_cycles`` on free cores and a
-       figure under load (planned)
+       figure under load
    * - R16
      - A ceiling of 100,000 cells lets synthesis hold three times the
        estimate.
@@ -145,7 +143,7 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
      - The ceiling stays at twice the estimate, since synthesis settings alone
        move the count by half. The count is brought to the estimate by
        ``BANK_GROUPS`` and reported against 50,000.
-     - run: cell count of the first synthesis in the run table (planned)
+     - run 001: cell count of the first synthesis
    * - R17
      - A revision A grid at 2.97% with half its power in logic reaches 3.02%
        at 880 MHz before any ECO cell.
@@ -159,7 +157,7 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
      - minor
      - Figures raised, core about 265.5 x 212.5 um, derived again from the
        first synthesis.
-     - run: floorplan check in CI holds starting utilization at 47% (planned)
+     - run 004: floorplan check in CI holds starting utilization at 47%
    * - C1
      - A spilled zero-group task frees its record while its write is
        unanswered, the next spilled task gets the record, counts the old
@@ -168,7 +166,7 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
      - A spilled task with no groups is released only after all its write
        responses.
      - ``test=full_store`` with 127 records in use, the record reused at once
-       and slow B responses (planned); model:
+       and slow B responses; model:
        ``test_spilled_zero_group_task_holds_record_until_responses``
    * - C2
      - Four 128-byte one-group tasks accepted in one cycle are written one per
@@ -178,7 +176,7 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
      - A chunk-completing beat is accepted only with a write slot in the next
        cycle, and a new task's first read has priority at its bank group.
      - ``test=workload`` with four one-group tasks completing together on
-       four ports (planned)
+       four ports
    * - C3
      - A core reset between two ``pclk`` edges is never seen by the APB side,
        no configuration load follows, and the task ports stay not ready.
@@ -186,14 +184,13 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
      - A core reset sets a load-request flag, held until the load lands, that
        starts the load through a synchronizer.
      - ``test=short_reset``, ``rst_n`` low for 3.5 ns between ``pclk`` edges
-       (planned)
    * - C4
      - With the store full and spill off, a 512-byte task is passed over at
        every release because a waiting 256-byte task always fits.
      - serious
      - A port that does not fit keeps the round-robin pointer, and no other
        port is granted anything until it fits.
-     - ``test=fairness``, mixed sizes with spill off (planned); model:
+     - ``test=fairness``, mixed sizes with spill off; model:
        ``test_waiting_port_keeps_its_turn``
    * - C5
      - With three groups, a write rule that holds every group for both cycles
@@ -203,3 +200,56 @@ runs as "run:". Every bench test and flow run is planned and has not been run.
        is forced after five read cycles. The model's cycle estimate gives 7.0.
      - model: ``test_sustained_rate``; run: testbench on a ``BANK_GROUPS`` = 3
        build (planned)
+
+2 Findings during implementation
+================================
+
+Work on the RTL, the testbench and the first placement showed the weaknesses
+below. They are listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - I1
+     - A core held off by ``launchN_ready`` stops the launch queue once the
+       head task needs that core, so the other cores idle after their started
+       streams end.
+     - moderate, not fixed
+     - The queue is served in order, and the specification says so. Queues
+       of 128 tasks per core would cost about 30,000 flops, against a gain
+       only while a core stalls indefinitely.
+     - ``test=backpressure``: streams started on the other cores run to
+       their end
+   * - I2
+     - The synthesized netlist has 77,713 cells and 18,877 flops, 1.55 times
+       the plan's estimate of 50,000 cells and 13,200 flops.
+     - minor
+     - None. The credit FIFOs, the launch queue and per-stream state hold the
+       extra flops, and three bank groups give more cells, not fewer, so
+       ``BANK_GROUPS`` stays 4. The design is neither padded nor cut.
+     - run 001 and run 004
+   * - I3
+     - Zeroing the 256-bit launch data with the reset-gated valid put the
+       synchronized reset on 1,024 output paths, which missed by 193 ps at
+       placement.
+     - serious
+     - Data fields are zeroed by the registered valid. In the cycle in which
+       ``rst_n`` falls they may still show the old transfer while valid is
+       low, as the interface specification states.
+     - run 002 and run 004; ``test=reset_core``
+   * - I4
+     - With three bank groups the bench fails ``test=full_store`` and
+       ``test=fairness``, which assume 256 chunks, and the write-slot wait
+       reaches 27 cycles against the bench's fixed 24.
+     - minor, for the fallback
+     - Open: the bench takes its chunk count from the specification's
+       four-group figure. A three-group build of commit ``3625263`` ran the
+       workload at 7.000 cycles per task with a launch latency of 6; later
+       RTL was not run with three groups.
+     - run: testbench on a ``BANK_GROUPS`` = 3 build (not in the repository)

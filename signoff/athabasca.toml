@@ -51,3 +51,25 @@ reason = "scan flops are swapped in and stitched by location after placement"
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Port budgets in scan shift: the functional shares of the 10 ns shift clock,
+# and half the period on the scan and reset pins
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name       = ["task*"]
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = ["launch*", "apb_*", "scan_*", "rst_n", "presetn"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["l2_*", "tex_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : integration checks run on every landing
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "==== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "==== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "==== $name: FAIL"
+  fi
+}
+
+# Reference model
+step model python3 -m pytest -q model
+
+# Specification and bench, coverage and mutants
+step signoff-function signoff run signoff/athabasca.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-function -j 8
+
+# Flow through global placement, with its own constraint and supply checks
+step flow make ci-flow
+
+# Constraints and taps of both modes on the placed database
+step signoff-early signoff run signoff/athabasca.toml --early build/athabasca/3_1_global_place.odb -j 8
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]

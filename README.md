@@ -1,0 +1,61 @@
+# Athabasca-TMD
+
+Athabasca-TMD is the task-to-mesh amplification dispatcher of one graphics
+cluster of a mesh-shading GPU. Four shader cores hand task-shader payloads to
+it on four 256-bit task ports; the block reserves payload space and a task
+record, stores the payload in 16 SRAMs, spills it to L2 over AXI above a
+programmed watermark, and streams payload and mesh-group descriptors to the
+cores over four 256-bit launch ports. The 576-bit texture return bus of the
+neighbouring cluster crosses it with two register stages. It is one flat
+ASAP7 block, `athabasca`, with 22 SRAM macros, planned for sign-off at
+850 MHz (revision A) and 880 MHz by timing ECO (revision B).
+
+![Placed design, run 004](runs/placed.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
+[doc/design_review.rst](doc/design_review.rst) and the integration notes are
+in [doc/integration.rst](doc/integration.rst).
+
+## Status
+
+Revision A is **not signed off**. The RTL, the testbench and the flow through
+detailed placement exist at full size; scan insertion, the clock tree,
+routing, GDS and the whole `signoff` run do not exist yet. Every open item is
+listed in [signoff/pending](signoff/pending). RTL freeze has not been
+declared. Revision B has not been started.
+
+The table below gives the targets against the measured results. Figures come
+from commit `c85a819` unless the row says otherwise.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, revision A | 1176 ps at SS, 0.63 V, 100 C | placed WNS see runs/ (ideal clocks) | run 004 |
+| Core clock, revision B | 1136 ps | not started | |
+| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 | bench `test=workload` |
+| Launch latency, resident task | at most 8 cycles | 6 | bench `test=workload` |
+| Standard cells | about 50,000 (ceiling 100,000) | 77,713 | synthesis, run 004 |
+| Macros | 22 | 22 | synthesis |
+| Outline | 1.25:1 at 47% starting utilization | 47.00%, 1.25:1 | floorplan, run 004 |
+| SLVT share of cells | at most 35% | see runs/ (placed) | run 004 |
+| Static IR drop | at most 3% per rail (grid built for 2.8%) | not measured | |
+| Bench runs | all pass | 12 of 12 | `signoff --only bench` |
+| Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
+| Mutants | 26 of 30 and 14 of 20 | pass, no survivor | `signoff --only mutants` |
+| Setup, hold, DRC, LVS, IR, equivalence | `signoff` | not run: no routed database | |
+
+## Tools
+
+The flow needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7
+platform, Yosys with the slang front end, Verilator 5, Icarus Verilog,
+KLayout, Python 3 with pytest, and the `signoff` command, which is the
+project's sign-off and is not part of this repository.
+
+## Use
+
+    make ci            # the integration checks, as CI runs them (.ci/run)
+    make place         # synthesis, floorplan, grid and placement in build/
+    bash scripts/run_bench.sh              # the testbench's twelve runs
+    python3 -m pytest -q model             # the reference model's tests
+
+`build/` is a scratch folder and is never committed.
