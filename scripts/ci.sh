@@ -27,12 +27,17 @@ step() {
 # Reference model
 step model python3 -m pytest -q model
 
-# Specification and bench, coverage and mutants
-step signoff-function signoff run signoff/athabasca.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci-function -j 8
+# Bench, coverage and mutants run beside the flow, which has 8 threads
+mkdir -p build/signoff
+signoff run signoff/athabasca.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-function -j 6 > build/signoff/ci-function.log 2>&1 &
+function_job=$!
 
 # Flow through global placement, with its own constraint and supply checks
 step flow make ci-flow
+
+step signoff-function wait "$function_job"
+cat build/signoff/ci-function.log
 
 # Constraints and taps of both modes on the placed database
 step signoff-early signoff run signoff/athabasca.toml --early build/athabasca/3_1_global_place.odb -j 8
