@@ -73,3 +73,73 @@ name       = ["l2_*", "tex_*"]
 modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["l2_awaddr[0]", "l2_awaddr[1]", "l2_awaddr[2]", "l2_awaddr[3]", "l2_awaddr[4]", "l2_awaddr[5]", "l2_araddr[0]", "l2_araddr[1]", "l2_araddr[2]", "l2_araddr[3]", "l2_araddr[4]", "l2_araddr[5]", "l2_awlen", "l2_awsize", "l2_awburst", "l2_awid", "l2_arlen", "l2_arsize", "l2_arburst", "l2_arid"]
+reason = "fixed AXI fields: 64-byte line addresses, two-beat INCR bursts of 32 bytes on ID 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out*"]
+reason = "scan outputs are tied low in the RTL and driven by the chains that are stitched after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["l2_bid", "l2_rid", "l2_bresp[0]", "l2_rresp[0]"]
+reason = "one AXI ID is used, so response IDs carry nothing, and resp[1] alone marks an error"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "pready is registered from the setup phase, so the access phase needs no decode; byte offsets and the upper write bits address no register bit"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in*"]
+reason = "scan inputs are read only by the chains that are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings between clk and pclk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clk_reset.stage1", "u_clk_reset.stage2"]
+reason = "asynchronous core reset into its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_pclk_reset.stage1", "u_pclk_reset.stage2"]
+reason = "asynchronous APB reset into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["presetn", "rst_n"]
+modes  = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, so both resets reach their flops directly; the tester holds them inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_pclk_reset.stage2", "u_apb.alive_c"]
+reason = "reset states carried to the other domain through two-flop synchronizers: the APB reset into clk, and the core domain's out-of-reset flag into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request_p", "u_apb.acknowledge_c", "u_apb.load_pending_p", "u_apb.load_request_c", "u_apb.error_seen_c"]
+reason = "four-phase request and acknowledge, the owed-load flags of both sides and the sticky AXI error flag, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.spill_enable_p", "u_apb.watermark_p", "u_apb.spill_base_p", "u_apb.write_value_p", "u_apb.write_target_p", "u_apb.counter_select_p", "u_apb.op_p"]
+reason = "APB-side fields held while the request is high and captured in the clk domain only on the synchronized request's first cycle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.snapshot_c"]
+to     = ["u_apb.read_data_p"]
+reason = "counter snapshot held while the acknowledge is high and captured in the pclk domain on the synchronized acknowledge"

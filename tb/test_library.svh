@@ -395,10 +395,16 @@ class test_library extends register_agent;
         void'(new_task(p, random_range(4, 15), random_groups(), random_range(0, 6)));
     wait_cycles(400);
 
-    // Hold the L2 handshakes deadline AW, W and AR are all waiting
+    // Hold AR until a read back waits, then AW and W until a write waits too,
+    // since a read back needs write responses that a held AW would stop
+    ar_hold = 1;
+    waited = 0;
+    while (!seen_arvalid && waited < 8000) begin
+      @(clock_tick);
+      waited++;
+    end
     aw_hold = 1;
     w_hold = 1;
-    ar_hold = 1;
     waited = 0;
     while (!(seen_awvalid && seen_wvalid && seen_arvalid && task_cut()) && waited < 3000) begin
       @(clock_tick);

@@ -25,24 +25,40 @@ routing, GDS and the whole `signoff` run do not exist yet. Every open item is
 listed in [signoff/pending](signoff/pending). RTL freeze has not been
 declared. Revision B has not been started.
 
-The table below gives the targets against the measured results. Figures come
-from commit `c85a819` unless the row says otherwise.
+The table below gives the targets against the measured results. Bench, coverage
+and mutant figures come from commit `c85a819`; run 004 placed the RTL of that
+commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, revision A | 1176 ps at SS, 0.63 V, 100 C | placed WNS see runs/ (ideal clocks) | run 004 |
+| Core clock, revision A | 1176 ps at SS, 0.63 V, 100 C | setup WNS +2.2 ps, TNS 0 after detailed placement, ideal clocks; no clock tree or routing yet | run 004 |
 | Core clock, revision B | 1136 ps | not started | |
 | Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 | bench `test=workload` |
 | Launch latency, resident task | at most 8 cycles | 6 | bench `test=workload` |
 | Standard cells | about 50,000 (ceiling 100,000) | 77,713 | synthesis, run 004 |
-| Macros | 22 | 22 | synthesis |
-| Outline | 1.25:1 at 47% starting utilization | 47.00%, 1.25:1 | floorplan, run 004 |
-| SLVT share of cells | at most 35% | see runs/ (placed) | run 004 |
-| Static IR drop | at most 3% per rail (grid built for 2.8%) | not measured | |
+| Macros | 22 | 22 | synthesis, run 004 |
+| Outline | 1.25:1 at 47% starting utilization | 275.9 x 220.6 um core, 47.00% | floorplan, run 004 |
+| SLVT share of cells | at most 35% | 0.0% after placement (85.1% RVT, 14.9% LVT) | run 004 |
+| Static IR drop | at most 3% per rail (grid built for 2.8%) | about 1.7% on VDD, estimate on placement with typical-only SRAM views | run 004 |
 | Bench runs | all pass | 12 of 12 | `signoff --only bench` |
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | pass, no survivor | `signoff --only mutants` |
-| Setup, hold, DRC, LVS, IR, equivalence | `signoff` | not run: no routed database | |
+| Mutants | 26 of 30 and 14 of 20 | pass | `signoff --only mutants` |
+| Constraints, exceptions, taps | `signoff --early` | pass (PARTIAL, as an early run gives at best) | placed database of run 004 |
+| Hold, setup with parasitics, DRC, LVS, IR, equivalence | `signoff` | not run: no clock tree, routing or GDS | |
+
+## Open
+
+- Scan insertion and chain stitching, the clock trees, routing, antenna repair,
+  fill, GDS and the whole `signoff` run of revision A.
+- The project's own scripts for the scan shift simulation, the four-state
+  simulation after reset and the SLVT share.
+- RTL freeze, and revision B with its ECO rounds.
+- The placed setup margin is thin (2.2 ps on ideal clocks), so the clock tree
+  and routing will likely need RTL or placement work on the paths listed in
+  run 004.
+- Stages are rebuilt by file dates, not by the content of their inputs.
+- The three-group build (`BANK_GROUPS` = 3) is not covered by the bench, which
+  assumes 256 chunks (see the design review, I4).
 
 ## Tools
 
