@@ -18,7 +18,7 @@ TIMED_DEPS    := $(STAGE_DEPS) $(FUNC_SDC)
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan place picture ci ci-flow check-floorplan check-chains clean
+.PHONY: all synth floorplan place picture four-state ci ci-flow check-floorplan check-chains clean
 
 all: place
 
@@ -35,10 +35,15 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
 
 synth: $(BUILD_DIR)/1_synth.v
 
+# ORFS does not track its own configuration file, so a changed setting or
+# source starts synthesis from a clean slate.
+ORFS_MAKE     := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+                 DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
 $(BUILD_DIR)/1_synth.v: flow/config.mk $(FUNC_SDC) $(RTL)
 	mkdir -p $(BUILD_DIR)/logs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(ORFS_RESULTS)/1_2_yosys.v
+	$(ORFS_MAKE) clean_synth
+	$(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/synth_stat.txt $(BUILD_DIR)/logs/1_synth_stat.txt
 
@@ -98,6 +103,10 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 check-chains: $(BUILD_DIR)/3_place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --floorplan $(BUILD_DIR)/2_floorplan.odb --placed $(BUILD_DIR)/3_place.odb --chains
+
+# No control output unknown after reset (Icarus)
+four-state:
+	bash scripts/four_state.sh
 
 # Everything CI runs on a landing (.ci/run)
 ci:

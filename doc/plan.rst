@@ -43,6 +43,12 @@ Launch latency             at most 8 cycles for a resident task (section 3.4)
 
 The cell count and area are estimates. They are counted again at the first
 synthesis, and the outline of section 5 is derived again from that count.
+The synthesized netlist of run 004 has 77,713 standard cells (10,580 um2) and
+18,877 flops, about 1.55 times the estimate, with ``BANK_GROUPS`` = 4. Three
+bank groups give more cells, not fewer, so four are kept. The count stays
+above the estimate; the design is neither padded nor cut to meet it, and the
+floorplan script sizes the core from the netlist (275.9 x 220.6 um in run
+004).
 
 2 Units
 =======

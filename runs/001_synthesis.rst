@@ -53,6 +53,17 @@ count is 43% above the plan, which the RTL's credit FIFOs, launch queue and
 per-stream state account for. The floorplan script derives the outline from
 this netlist: a core of 275.94 x 220.59 um at 47.00% utilization.
 
+Number of bank groups
+---------------------
+
+``BANK_GROUPS`` is kept at 4. A generic Yosys synthesis of the same RTL with
+three bank groups gave 78,038 generic cells against 65,312 with four, since
+the beat address then needs a division and a remainder by three, and it has
+18 macros instead of 22. Four groups are therefore nearer both the 50,000
+cells and the 22 macros of the plan. With four groups the count stays 1.56
+times the estimate; the estimate is not a limit, and the design is neither
+padded nor cut to reach it.
+
 Not checked
 -----------
 

@@ -1,9 +1,10 @@
 Run 004: clean run from synthesis to detailed placement
 ========================================================
 
-``make ci-flow place picture check-floorplan`` ran from an empty build folder
-on the RTL of this run, with the settings of run 003. It is the reference for
-the placed timing and for the power grid.
+``make ci-flow place picture check-floorplan`` rebuilt every stage from
+synthesis on the RTL of this run, with the settings of run 003. It is the
+reference for the placed timing and for the power grid. A second identical
+run on the same netlist gave the same figures.
 
 Tool lines
 ----------

@@ -43,6 +43,7 @@ commit.
 | Bench runs | all pass | 12 of 12 | `signoff --only bench` |
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | pass | `signoff --only mutants` |
+| No control output unknown after reset | own script, Icarus | 0 of 6,000 samples unknown on the RTL | run 006, `make four-state` |
 | Constraints, exceptions, taps | `signoff --early` | pass (PARTIAL, as an early run gives at best) | placed database of run 004 |
 | Hold, setup with parasitics, DRC, LVS, IR, equivalence | `signoff` | not run: no clock tree, routing or GDS | |
 
@@ -50,8 +51,8 @@ commit.
 
 - Scan insertion and chain stitching, the clock trees, routing, antenna repair,
   fill, GDS and the whole `signoff` run of revision A.
-- The project's own scripts for the scan shift simulation, the four-state
-  simulation after reset and the SLVT share.
+- The project's own scripts for the scan shift simulation and the SLVT share;
+  the four-state run covers the RTL only, not the netlists.
 - RTL freeze, and revision B with its ECO rounds.
 - The placed setup margin is thin (2.2 ps on ideal clocks), so the clock tree
   and routing will likely need RTL or placement work on the paths listed in
