@@ -18,7 +18,7 @@ TIMED_DEPS    := $(STAGE_DEPS) $(FUNC_SDC)
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan place picture four-state ci ci-flow check-floorplan check-chains clean
+.PHONY: all synth floorplan place picture four-state slvt-share ci ci-flow check-floorplan check-chains clean
 
 all: place
 
@@ -103,6 +103,10 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 check-chains: $(BUILD_DIR)/3_place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --floorplan $(BUILD_DIR)/2_floorplan.odb --placed $(BUILD_DIR)/3_place.odb --chains
+
+# SLVT share of the placed design
+slvt-share: $(BUILD_DIR)/3_place.odb
+	openroad -python -no_splash -exit scripts/slvt_share.py $(BUILD_DIR)/3_place.odb
 
 # No control output unknown after reset (Icarus)
 four-state:

@@ -5,3 +5,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 004,full_flow_to_placement,detailed placement,2.2,0,,,,11417
 005,floorplan_check_bad_input,floorplan check,,,,,,
 006,four_state_after_reset,four-state simulation,,,,,,
+007,slvt_share,SLVT share check,,,,,,

@@ -38,7 +38,7 @@ commit.
 | Standard cells | about 50,000 (ceiling 100,000) | 77,713 | synthesis, run 004 |
 | Macros | 22 | 22 | synthesis, run 004 |
 | Outline | 1.25:1 at 47% starting utilization | 275.9 x 220.6 um core, 47.00% | floorplan, run 004 |
-| SLVT share of cells | at most 35% | 0.0% after placement (85.1% RVT, 14.9% LVT) | run 004 |
+| SLVT share of cells | at most 35% | 0.01% after placement (12 cells) | run 007, `make slvt-share` |
 | Static IR drop | at most 3% per rail (grid built for 2.8%) | about 1.7% on VDD, estimate on placement with typical-only SRAM views | run 004 |
 | Bench runs | all pass | 12 of 12 | `signoff --only bench` |
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
@@ -51,8 +51,8 @@ commit.
 
 - Scan insertion and chain stitching, the clock trees, routing, antenna repair,
   fill, GDS and the whole `signoff` run of revision A.
-- The project's own scripts for the scan shift simulation and the SLVT share;
-  the four-state run covers the RTL only, not the netlists.
+- The project's own scan shift simulation; the four-state run covers the RTL
+  only, and the SLVT share the placed design only.
 - RTL freeze, and revision B with its ECO rounds.
 - The placed setup margin is thin (2.2 ps on ideal clocks), so the clock tree
   and routing will likely need RTL or placement work on the paths listed in
