@@ -29,7 +29,7 @@ step model python3 -m pytest -q model
 
 # Bench, coverage and mutants run beside the flow, which has 8 threads
 mkdir -p build/signoff
-signoff run signoff/athabasca.toml --only lock,design,bench,coverage,mutants \
+signoff run signoff/athabasca.toml --only lock,design,bench,coverage,mutants,goals \
   --out build/signoff/ci-function -j 6 > build/signoff/ci-function.log 2>&1 &
 function_job=$!
 
