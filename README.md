@@ -25,9 +25,10 @@ routing, GDS and the whole `signoff` run do not exist yet. Every open item is
 listed in [signoff/pending](signoff/pending). RTL freeze has not been
 declared. Revision B has not been started.
 
-The table below gives the targets against the measured results. Bench, coverage
-and mutant figures come from commit `c85a819`; run 004 placed the RTL of that
-commit.
+The table below gives the targets against the measured results. The RTL has not
+changed since commit `c85a819`, whose netlist run 004 placed. Bench, coverage,
+mutant and early sign-off figures come from a CI run (`make ci`, 19 min 32 s,
+`ci: 4 passed, 0 failed`) on a fresh clone of commit `1437d7b`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,7 +45,7 @@ commit.
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | pass | `signoff --only mutants` |
 | No control output unknown after reset | own script, Icarus | 0 of 6,000 samples unknown on the RTL | run 006, `make four-state` |
-| Constraints, exceptions, taps | `signoff --early` | pass (PARTIAL, as an early run gives at best) | placed database of run 004 |
+| Constraints, exceptions, taps | `signoff --early` | pass in both modes (PARTIAL, the best an early run gives) | global placement of the CI run |
 | Hold, setup with parasitics, DRC, LVS, IR, equivalence | `signoff` | not run: no clock tree, routing or GDS | |
 
 ## Open
