@@ -165,7 +165,7 @@ still marked planned have not been run.
      - serious
      - A spilled task with no groups is released only after all its write
        responses.
-     - ``test=full_store`` with 127 records in use, the record reused at once
+     - ``test=edge_sizes`` with 127 records in use, the record reused at once
        and slow B responses; model:
        ``test_spilled_zero_group_task_holds_record_until_responses``
    * - C2
