@@ -68,7 +68,8 @@ still marked planned have not been run.
      - serious
      - Spilled beats taken at most one per cycle against free buffer entries,
        and the spill rate is stated.
-     - ``test=random_spill``, all four ports spilling 16-beat tasks
+     - ``test=full_store``, all four ports spilling 16-beat tasks behind a
+       held W channel
    * - R7
      - A 512-byte task needs four chunk indices at its first beat, and four
        chained find-first-sets lengthen the one-cycle allocator loop.
