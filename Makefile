@@ -1,24 +1,63 @@
 # ============================================================================
-# Makefile : synthesis, floorplan and placement of athabasca
+# Makefile : athabasca from RTL to GDS, sign-off and checks
 # ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
 
 DESIGN        := athabasca
 BUILD_DIR     := build/$(DESIGN)
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_SCRIPTS  := flow/scripts
 FUNC_SDC      := flow/sdc/athabasca_func.sdc
+FLOW_SDC      := flow/sdc/athabasca_flow.sdc
 SHIFT_SDC     := flow/sdc/athabasca_shift.sdc
 RTL           := $(wildcard rtl/*.sv)
 
 OPENROAD      := openroad -no_init -no_splash -threads 8 -exit
 STAGE_ENV     := BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
-                 SDC_FILE=$(FUNC_SDC) QT_QPA_PLATFORM=offscreen
+                 SDC_FILE=$(FLOW_SDC) QT_QPA_PLATFORM=offscreen
 STAGE_DEPS    := $(FLOW_SCRIPTS)/libraries.tcl
-TIMED_DEPS    := $(STAGE_DEPS) $(FUNC_SDC)
+TIMED_DEPS    := $(STAGE_DEPS) $(FUNC_SDC) $(FLOW_SDC)
 
 export FLOW_HOME
+.DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place picture four-state slvt-share ci ci-flow check-floorplan check-chains clean
+# ----------------------------------------------------------------------------
+# Input sums
+# ----------------------------------------------------------------------------
+# A stage depends on a sum of its scripts and constraints, which is rewritten
+# only when their content changes. A fresh checkout, whose files all carry
+# new dates, then rebuilds nothing that a kept build folder already holds.
+SUMS          := $(BUILD_DIR)/sums
+
+define input_sum
+$$(SUMS)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call input_sum,synth,flow/config.mk $(FUNC_SDC) $(RTL)))
+$(eval $(call input_sum,klayout,$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt))
+$(eval $(call input_sum,floorplan,$(FLOW_SCRIPTS)/floorplan.tcl $(STAGE_DEPS)))
+$(eval $(call input_sum,macro_place,$(FLOW_SCRIPTS)/macro_place.tcl $(STAGE_DEPS)))
+$(eval $(call input_sum,tapcell,$(FLOW_SCRIPTS)/tapcell.tcl $(STAGE_DEPS)))
+$(eval $(call input_sum,pdn,$(FLOW_SCRIPTS)/pdn.tcl $(STAGE_DEPS)))
+$(eval $(call input_sum,scan_swap,$(FLOW_SCRIPTS)/scan_swap.tcl $(STAGE_DEPS)))
+$(eval $(call input_sum,global_place,$(FLOW_SCRIPTS)/global_place.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,scan_stitch,$(FLOW_SCRIPTS)/scan_stitch.tcl $(STAGE_DEPS)))
+$(eval $(call input_sum,resize,$(FLOW_SCRIPTS)/resize.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,detail_place,$(FLOW_SCRIPTS)/detail_place.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,cts,$(FLOW_SCRIPTS)/cts.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,global_route,$(FLOW_SCRIPTS)/global_route.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,final,$(FLOW_SCRIPTS)/final.tcl $(TIMED_DEPS)))
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all synth floorplan place cts route gds clock-report clock-report-final signoff picture four-state slvt-share ci ci-flow check-floorplan check-chains clean
 
 all: place
 
@@ -40,7 +79,7 @@ synth: $(BUILD_DIR)/1_synth.v
 ORFS_MAKE     := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
                  DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-$(BUILD_DIR)/1_synth.v: flow/config.mk $(FUNC_SDC) $(RTL)
+$(BUILD_DIR)/1_synth.v: $(SUMS)/synth.sum
 	mkdir -p $(BUILD_DIR)/logs
 	$(ORFS_MAKE) clean_synth
 	$(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v
@@ -52,16 +91,16 @@ $(BUILD_DIR)/1_synth.v: flow/config.mk $(FUNC_SDC) $(RTL)
 # ----------------------------------------------------------------------------
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
-$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(STAGE_DEPS)
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v $(SUMS)/floorplan.sum
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/2_1_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl
 
-$(BUILD_DIR)/2_2_macros.odb: $(BUILD_DIR)/2_1_floorplan.odb $(FLOW_SCRIPTS)/macro_place.tcl $(STAGE_DEPS)
+$(BUILD_DIR)/2_2_macros.odb: $(BUILD_DIR)/2_1_floorplan.odb $(SUMS)/macro_place.sum
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/2_2_macros.log $(FLOW_SCRIPTS)/macro_place.tcl
 
-$(BUILD_DIR)/2_3_tapcell.odb: $(BUILD_DIR)/2_2_macros.odb $(FLOW_SCRIPTS)/tapcell.tcl $(STAGE_DEPS)
+$(BUILD_DIR)/2_3_tapcell.odb: $(BUILD_DIR)/2_2_macros.odb $(SUMS)/tapcell.sum
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/2_3_tapcell.log $(FLOW_SCRIPTS)/tapcell.tcl
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_3_tapcell.odb $(FLOW_SCRIPTS)/pdn.tcl $(STAGE_DEPS)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_3_tapcell.odb $(SUMS)/pdn.sum
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/2_4_pdn.log $(FLOW_SCRIPTS)/pdn.tcl
 
 # ----------------------------------------------------------------------------
@@ -69,14 +108,83 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_3_tapcell.odb $(FLOW_SCRIPTS)/pdn.t
 # ----------------------------------------------------------------------------
 place: $(BUILD_DIR)/3_place.odb
 
-$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/global_place.tcl $(TIMED_DEPS)
+# Scan flops go in before global placement and are stitched by location
+# after it, ahead of electrical and timing repair.
+$(BUILD_DIR)/3_0_scan_swap.odb: $(BUILD_DIR)/2_floorplan.odb $(SUMS)/scan_swap.sum
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_0_scan_swap.log $(FLOW_SCRIPTS)/scan_swap.tcl
+
+$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/3_0_scan_swap.odb $(SUMS)/global_place.sum
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_1_global_place.log $(FLOW_SCRIPTS)/global_place.tcl
 
-$(BUILD_DIR)/3_2_resize.odb: $(BUILD_DIR)/3_1_global_place.odb $(FLOW_SCRIPTS)/resize.tcl $(TIMED_DEPS)
-	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_2_resize.log $(FLOW_SCRIPTS)/resize.tcl
+$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_global_place.odb $(SUMS)/scan_stitch.sum
+	mkdir -p $(BUILD_DIR)/reports
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_2_scan_stitch.log $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_2_resize.odb $(FLOW_SCRIPTS)/detail_place.tcl $(TIMED_DEPS)
-	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_3_detail_place.log $(FLOW_SCRIPTS)/detail_place.tcl
+$(BUILD_DIR)/3_3_resize.odb: $(BUILD_DIR)/3_2_scan_stitch.odb $(SUMS)/resize.sum
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_3_resize.log $(FLOW_SCRIPTS)/resize.tcl
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_3_resize.odb $(SUMS)/detail_place.sum
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_4_detail_place.log $(FLOW_SCRIPTS)/detail_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing and GDS
+# ----------------------------------------------------------------------------
+# From the trees on, setup is repaired at the slow corner and hold at both.
+ROUTE_ENV     := $(STAGE_ENV) FLOW_CORNERS="slow fast"
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE    ?= python3
+
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(SUMS)/cts.sum
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log $(FLOW_SCRIPTS)/cts.tcl
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(SUMS)/global_route.sum
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log $(FLOW_SCRIPTS)/global_route.tcl
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SUMS)/detail_route.sum
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log $(FLOW_SCRIPTS)/detail_route.tcl
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb $(SUMS)/final.sum
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log $(FLOW_SCRIPTS)/final.tcl
+
+# The technology file finds its LEFs relative to the DEF's folder, or the
+# stream loses its vias with a warning only.
+$(BUILD_DIR)/klayout.lyt: $(SUMS)/klayout.sum
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --reference-dir $(BUILD_DIR) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The SRAM views have no layout, so their cells stay empty in the stream.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/6_gds.log
+
+# Insertion delay and skew of each sink group
+clock-report: $(BUILD_DIR)/4_cts.odb
+	$(STAGE_ENV) CLOCK_DB=$(BUILD_DIR)/4_cts.odb CLOCK_REPORT=$(BUILD_DIR)/reports/clock_4_cts.txt \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/clock_4_cts.log $(FLOW_SCRIPTS)/clock_report.tcl
+
+clock-report-final: $(BUILD_DIR)/6_final.odb
+	$(STAGE_ENV) CLOCK_DB=$(BUILD_DIR)/6_final.odb CLOCK_SPEF=$(BUILD_DIR)/6_final.spef \
+	  CLOCK_REPORT=$(BUILD_DIR)/reports/clock_6_final.txt \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/clock_6_final.log $(FLOW_SCRIPTS)/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Revision A from the sources to GDS, the whole sign-off and the project's
+# own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: $(BUILD_DIR)/6_final.gds
+	bash scripts/signoff.sh
 
 # Layout picture for the run records, cut to a 16-colour palette
 picture: runs/placed.png
@@ -87,22 +195,22 @@ runs/placed.png: $(BUILD_DIR)/3_place.odb
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# CI stops after global placement: each mode's constraints must match and
-# cover every endpoint, and the macros and supplies must be legal.
-ci-flow: $(BUILD_DIR)/3_1_global_place.odb
+# CI stops after global placement and scan stitching: each mode's
+# constraints must match and cover every endpoint, the macros and supplies
+# must be legal, and every chain must run from its input to its output.
+ci-flow: $(BUILD_DIR)/3_2_scan_stitch.odb
 	$(STAGE_ENV) SDC_FILE=$(FUNC_SDC)  $(OPENROAD) -log $(BUILD_DIR)/logs/ci_func.log  $(FLOW_SCRIPTS)/ci_check.tcl
 	$(STAGE_ENV) SDC_FILE=$(SHIFT_SDC) $(OPENROAD) -log $(BUILD_DIR)/logs/ci_shift.log $(FLOW_SCRIPTS)/ci_check.tcl
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
-	  --floorplan $(BUILD_DIR)/2_floorplan.odb --placed $(BUILD_DIR)/3_1_global_place.odb
+	  --floorplan $(BUILD_DIR)/2_floorplan.odb --placed $(BUILD_DIR)/3_2_scan_stitch.odb --chains
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --floorplan $(BUILD_DIR)/2_floorplan.odb --placed $(BUILD_DIR)/3_place.odb
 
-# Fails until scan is stitched
-check-chains: $(BUILD_DIR)/3_place.odb
+check-chains: $(BUILD_DIR)/6_final.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
-	  --floorplan $(BUILD_DIR)/2_floorplan.odb --placed $(BUILD_DIR)/3_place.odb --chains
+	  --floorplan $(BUILD_DIR)/2_floorplan.odb --placed $(BUILD_DIR)/6_final.odb --chains
 
 # SLVT share of the placed design
 slvt-share: $(BUILD_DIR)/3_place.odb

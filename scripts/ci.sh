@@ -33,14 +33,14 @@ signoff run signoff/athabasca.toml --only lock,design,bench,coverage,mutants,goa
   --out build/signoff/ci-function -j 6 > build/signoff/ci-function.log 2>&1 &
 function_job=$!
 
-# Flow through global placement, with its own constraint and supply checks
+# Flow through global placement and scan stitching, with its own checks
 step flow make ci-flow
 
 step signoff-function wait "$function_job"
 cat build/signoff/ci-function.log
 
 # Constraints and taps of both modes on the placed database
-step signoff-early signoff run signoff/athabasca.toml --early build/athabasca/3_1_global_place.odb -j 8
+step signoff-early signoff run signoff/athabasca.toml --early build/athabasca/3_2_scan_stitch.odb -j 8
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -4,7 +4,7 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
-read_db $build_dir/3_1_global_place.odb
+read_db $build_dir/3_2_scan_stitch.odb
 
 set block    [ord::get_db_block]
 set failures 0

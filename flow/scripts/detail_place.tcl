@@ -4,7 +4,7 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
-read_db $build_dir/3_2_resize.odb
+read_db $build_dir/3_3_resize.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 

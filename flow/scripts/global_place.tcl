@@ -4,7 +4,7 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/3_0_scan_swap.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -1,5 +1,5 @@
 # ============================================================================
-# libraries.tcl : slow-corner Liberty views and cells kept from repair
+# libraries.tcl : Liberty views by corner and cells kept from repair
 # ============================================================================
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -7,18 +7,36 @@ set lib_dir      $platform_dir/lib/NLDM
 
 suppress_message STA 1212
 
-# Standard cells first, so the session takes their ps and fF units
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Placement times the slow corner alone. From the clock tree on, the stages
+# set FLOW_CORNERS to "slow fast": setup is repaired at the slow corner and
+# hold at both.
+proc read_corner_libraries {corner tag} {
+  global lib_dir
+  set args {}
+  if {$corner ne ""} {
+    set args [list -corner $corner]
+  }
+  # Standard cells first, so the session takes their ps and fF units
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  # SRAM macros, typical view only, read for each corner
+  foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
+    read_liberty {*}$args $lib_dir/$macro.lib
+  }
 }
 
-# SRAM macros, typical view only
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
-  read_liberty $lib_dir/$macro.lib
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+  define_corners {*}$::env(FLOW_CORNERS)
+  foreach corner $::env(FLOW_CORNERS) {
+    read_corner_libraries $corner [dict get {slow SS fast FF} $corner]
+  }
+} else {
+  read_corner_libraries "" SS
 }
 
 # Cells kept from repair

@@ -4,7 +4,7 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
-read_db $build_dir/3_1_global_place.odb
+read_db $build_dir/3_2_scan_stitch.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -19,4 +19,4 @@ report_worst_slack -max
 report_tns
 global_connect
 
-write_db $build_dir/3_2_resize.odb
+write_db $build_dir/3_3_resize.odb

@@ -1,0 +1,182 @@
+# ============================================================================
+# cts.tcl : clock trees for clk and pclk, then repair against the trees
+# ============================================================================
+# Plan:
+#   - Clock wires are estimated with M5's resistance and capacitance, the
+#     layer the trees are routed on, in place of the platform's mean figure.
+#   - The SRAM clock pins are taken off clk before the tree is built, so
+#     that the builder does not give the macros a tree of their own, and are
+#     hung on the register tree afterwards: each SRAM gets a buffer beside
+#     its clock pin, driven from the same net as the nearest leaf buffer of
+#     the register tree, so that it is clocked with its neighbours' flops.
+#   - The trunk (the nets from the clock port to the first branch points)
+#     carries a non-default rule of double width and spacing.
+#   - pclk, with a few hundred registers, gets a tree of its own from the
+#     same call.
+# After the tree the constraints are read again, so that port budgets are
+# measured from the built tree, and setup then hold are repaired at both
+# corners.
+
+set build_dir $::env(BUILD_DIR)
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+read_db $build_dir/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 601 "[$inst getName]/[[$iterm getMTerm] getName] has no clock"
+      }
+      lappend sram_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+utl::report "Took [llength $sram_pins] SRAM clock pins off the tree"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+clock_tree_synthesis \
+  -root_buf                     BUFx12_ASAP7_75t_R \
+  -buf_list                     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable \
+  -sink_clustering_size         20 \
+  -sink_clustering_max_diameter 50 \
+  -balance_levels \
+  -apply_ndr                    root_only \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+# A leaf buffer drives register clock pins only. Its input net is the level
+# that the SRAM's own buffer joins.
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "" &&
+        [[[$iterm getInst] getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc traces_to {net root_name} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] eq $root_name} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {![string match clkbuf* [$inst getName]]} continue
+  set out [[$inst findITerm Y] getNet]
+  if {$out ne "NULL" && [drives_registers $out]} {
+    lappend leaves $inst
+  }
+}
+utl::report "[llength $leaves] leaf buffers in the trees"
+
+set sram_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set index 0
+foreach entry $sram_pins {
+  lassign $entry iterm root_name
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set input [[$leaf findITerm A] getNet]
+    if {![traces_to $input $root_name]} continue
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$best eq ""} {
+    utl::warn FLW 602 "$name: no leaf buffer of $root_name, back on the root net"
+    $iterm connect [$block findNet $root_name]
+    continue
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
+  set net    [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # Beside the pin, at the leaf's height if the pin is beyond reach
+  set core [$block getCoreArea]
+  set bx [expr {min(max($x, [$core xMin]), [$core xMax] - [$sram_buffer getWidth])}]
+  set by [expr {min(max($y, [$core yMin]), [$core yMax] - [$sram_buffer getHeight])}]
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  utl::report "$name on clkbuf_sram_$index, beside [$best getName] ([format %.1f [expr {double($best_distance) / $dbu}]] um)"
+  incr index
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair against the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clocks {clk pclk}
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold  -hold_margin 15 -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build_dir/4_cts.odb
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_hold.txt

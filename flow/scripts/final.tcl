@@ -1,0 +1,39 @@
+# ============================================================================
+# final.tcl : fill, final database, netlist and extracted timing
+# ============================================================================
+
+set build_dir $::env(BUILD_DIR)
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+read_db $build_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Fill
+# Decaps first, then plain fillers for the gaps they leave
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+write_db      $build_dir/6_final.odb
+write_def     $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# Extracted timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/6_final_setup.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/6_final_hold.txt
+report_design_area
