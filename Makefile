@@ -52,6 +52,7 @@ $(eval $(call input_sum,detail_place,$(FLOW_SCRIPTS)/detail_place.tcl $(TIMED_DE
 $(eval $(call input_sum,cts,$(FLOW_SCRIPTS)/cts.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,global_route,$(FLOW_SCRIPTS)/global_route.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,eco,$(FLOW_SCRIPTS)/eco.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,final,$(FLOW_SCRIPTS)/final.tcl $(TIMED_DEPS)))
 
 .PHONY: FORCE
@@ -147,7 +148,12 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(SUMS)/global_route.sum
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SUMS)/detail_route.sum
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb $(SUMS)/final.sum
+# Timing ECO on the routed database: repair on extracted parasitics, then
+# incremental routing of the nets that changed
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(SUMS)/eco.sum
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco.log $(FLOW_SCRIPTS)/eco.tcl
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_eco.odb $(SUMS)/final.sum
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log $(FLOW_SCRIPTS)/final.tcl
 
 # The technology file finds its LEFs relative to the DEF's folder, or the

@@ -44,13 +44,23 @@ sdc  = ["flow/sdc/athabasca_shift.sdc"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after placement"
+reason = "scan flops are swapped in before global placement and stitched by location after it"
 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Scan ports in functional mode: half the period of the chain's clock, as in
+# shift. They carry no functional data, since scan_en is held at 0.
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
 
 # ----------------------------------------------------------------------------
 # Port budgets in scan shift: the functional shares of the 10 ns shift clock,
@@ -85,7 +95,7 @@ reason = "fixed AXI fields: 64-byte line addresses, two-beat INCR bursts of 32 b
 [[allow]]
 what   = "constant_output"
 names  = ["scan_out*"]
-reason = "scan outputs are tied low in the RTL and driven by the chains that are stitched after placement"
+reason = "scan outputs are tied low in the RTL and driven by the chains that are stitched after global placement"
 
 [[allow]]
 what   = "unread_input"
@@ -100,7 +110,7 @@ reason = "pready is registered from the setup phase, so the access phase needs n
 [[allow]]
 what   = "unread_input"
 names  = ["scan_in*"]
-reason = "scan inputs are read only by the chains that are stitched after placement"
+reason = "scan inputs are read only by the chains that are stitched after global placement"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings between clk and pclk

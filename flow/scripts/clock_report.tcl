@@ -20,10 +20,10 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 report_worst_slack -max
 
-# Late clock arrival at a pin, in ps
+# Late arrival of the rising clock edge at a pin, in ps
 proc latency {pin} {
   set vertex [lindex [$pin vertices] 0]
-  set path   [sta::vertex_worst_arrival_path $vertex max]
+  set path   [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL" || $path eq ""} {
     utl::error FLW 701 "no clock arrives at [get_full_name $pin]"
   }
@@ -31,11 +31,14 @@ proc latency {pin} {
 }
 
 proc clock_of {pin} {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} {
-    return ""
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    lappend names [get_name $clock]
   }
-  return [get_name [lindex $clocks 0]]
+  if {[llength $names] == 0} {
+    return "unclocked"
+  }
+  return [join [lsort -unique $names] +]
 }
 
 # ----------------------------------------------------------------------------
@@ -47,32 +50,86 @@ foreach pin [all_registers -clock_pins] {
   dict lappend groups "[clock_of $pin] registers" $pin
 }
 
-set input_registers  [dict create]
-set output_registers [dict create]
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_name $port] ni {clk pclk rst_n presetn scan_en test_mode}} {
-    lappend data_inputs $port
+# Port registers, found through the combinational cones of the data ports
+set block [ord::get_db_block]
+proc cone_registers {net direction} {
+  set found {}
+  set frontier [list $net]
+  set seen [dict create]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier current]
+    if {[dict exists $seen [$current getId]]} continue
+    dict set seen [$current getId] 1
+    foreach iterm [$current getITerms] {
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {$direction eq "forward" && ![$iterm isInputSignal]} continue
+      if {$direction eq "backward" && ![$iterm isOutputSignal]} continue
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend found $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
+        if {($direction eq "forward" && [$other isOutputSignal]) ||
+            ($direction eq "backward" && [$other isInputSignal])} {
+          lappend frontier $next
+        }
+      }
+    }
   }
-}
-foreach pin [all_fanout -from $data_inputs -endpoints_only -flat] {
-  set cell [get_cells -of_objects $pin]
-  set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
-  if {[llength $clock_pin] == 1} {
-    dict set input_registers [get_full_name $clock_pin] $clock_pin
-  }
-}
-dict for {name pin} $input_registers {
-  dict lappend groups "[clock_of $pin] input-port registers" $pin
+  return $found
 }
 
-foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
-  if {[get_property $pin is_clock]} {
-    dict set output_registers [get_full_name $pin] $pin
+set input_registers  [dict create]
+set output_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode)$} $name]} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach inst [cone_registers $net forward] {
+      dict set input_registers [$inst getName] 1
+    }
+  } else {
+    foreach inst [cone_registers $net backward] {
+      dict set output_registers [$inst getName] 1
+    }
   }
 }
-dict for {name pin} $output_registers {
-  dict lappend groups "[clock_of $pin] output-port registers" $pin
+foreach {kind registers} [list input $input_registers output $output_registers] {
+  dict for {name flag} $registers {
+    set pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_clock"]
+    if {[llength $pin] == 1} {
+      dict lappend groups "[clock_of $pin] $kind-port registers" $pin
+    }
+  }
+}
+
+# Registers behind a clock gate, and on the free tree
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set gated 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gated 1
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  dict lappend groups "[clock_of $pin] [expr {$gated ? "gated" : "free-tree"}] registers" $pin
 }
 
 foreach cell [get_cells -filter "ref_name =~ fake*"] {
@@ -85,12 +142,13 @@ foreach cell [get_cells -filter "ref_name =~ fake*"] {
 # Report
 # ----------------------------------------------------------------------------
 set report [open $::env(CLOCK_REPORT) w]
-puts $report "# Late clock arrival at the slow corner, ps, from [file tail $::env(CLOCK_DB)]"
+puts $report "# Late arrival of the rising clock edge at the slow corner, ps, from [file tail $::env(CLOCK_DB)]"
 puts $report [format "%-34s %6s %8s %8s %8s %8s" group sinks min mean max skew]
 foreach name [lsort [dict keys $groups]] {
   set pins [dict get $groups $name]
-  if {[string match " *" $name]} {
-    utl::error FLW 702 "[llength $pins] sinks have no single clock"
+  if {[string match "unclocked *" $name]} {
+    puts $report "# unclocked, first of [llength $pins]: [get_full_name [lindex $pins 0]]"
+    continue
   }
   set values {}
   foreach pin $pins {

@@ -57,19 +57,18 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         20 \
   -sink_clustering_max_diameter 50 \
-  -balance_levels \
   -apply_ndr                    root_only \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
-# A leaf buffer drives register clock pins only. Its input net is the level
-# that the SRAM's own buffer joins.
+# A leaf buffer of the register tree drives flop clock pins, where a leaf
+# of the clock gates' tree drives ICGs. Its input net is the level that the
+# SRAM's own buffer joins.
 proc drives_registers {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "" &&
-        [[[$iterm getInst] getMaster] isSequential]} {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
   }
@@ -93,6 +92,32 @@ proc traces_to {net root_name} {
     set net [[$driver findITerm A] getNet]
   }
   return 0
+}
+
+# The tree builder can leave a clock gate off the gates' tree (one of 36 in
+# the first build). Such a gate joins the net of the nearest other gate.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  if {[[$gate findITerm CLK] getNet] ne "NULL"} continue
+  lassign [$gate getLocation] x y
+  set best ""
+  foreach other $gates {
+    set net [[$other findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  utl::warn FLW 603 "[$gate getName] was left off the tree, joins [$best getName]"
+  [$gate findITerm CLK] connect $best
 }
 
 set leaves {}
@@ -145,6 +170,21 @@ foreach entry $sram_pins {
   incr index
 }
 global_connect
+
+# Every flop, clock gate and SRAM is clocked
+set open_clocks 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk wclk rclk} && [$iterm isInputSignal] &&
+        [$iterm getNet] eq "NULL"} {
+      utl::warn FLW 604 "[$inst getName]/[[$iterm getMTerm] getName] has no clock"
+      incr open_clocks
+    }
+  }
+}
+if {$open_clocks > 0} {
+  utl::error FLW 605 "$open_clocks clock pins are open after the tree"
+}
 
 # ----------------------------------------------------------------------------
 # Repair against the tree

@@ -4,7 +4,7 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

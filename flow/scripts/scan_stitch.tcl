@@ -70,7 +70,24 @@ foreach inst [$block getInsts] {
   set row [expr {$y / $band}]
   # West to east on even bands, east to west on odd ones
   set along [expr {$row % 2 == 0 ? $x : -$x}]
-  dict lappend flops $port [list $row $along [$inst getName] $inst]
+  set group [[[$inst findITerm CLK] getNet] getName]
+  dict lappend flops $port [list $row $along [$inst getName] $inst $group]
+}
+
+# Flops behind one clock gate share a subtree whose latency can differ from
+# the rest by a hundred picoseconds or more, so each gate's flops form one
+# run of the chain, and only the ends of such runs cross between subtrees.
+# Runs follow the serpentine by their centres.
+proc serpentine_rank {entries} {
+  set rows 0
+  set along 0
+  foreach entry $entries {
+    incr rows  [lindex $entry 0]
+    incr along [expr {abs([lindex $entry 1])}]
+  }
+  set row [expr {$rows / [llength $entries]}]
+  set x   [expr {$along / [llength $entries]}]
+  return [list $row [expr {$row % 2 == 0 ? $x : -$x}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -103,11 +120,21 @@ set listing [open $build_dir/reports/scan_chains.txt w]
 puts $listing "# chain position instance (position 0 is next to scan_in)"
 set chain 0
 dict for {port count} $domains {
+  set runs [dict create]
+  foreach entry [dict get $flops $port] {
+    dict lappend runs [lindex $entry 4] $entry
+  }
+  set ranked {}
+  dict for {group entries} $runs {
+    lappend ranked [concat [serpentine_rank $entries] [list $group]]
+  }
   # lsort is stable: by position along the band, then by band
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $port]]]
   set serpentine {}
-  foreach entry $ordered {
-    lappend serpentine [lindex $entry 3]
+  foreach run [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+    set entries [dict get $runs [lindex $run 2]]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
+      lappend serpentine [lindex $entry 3]
+    }
   }
   set total [llength $serpentine]
   for {set part 0} {$part < $count} {incr part} {

@@ -1,0 +1,108 @@
+# ============================================================================
+# eco.tcl : timing ECO on the routed database
+# ============================================================================
+# Timing is read from extracted parasitics, repaired, and only the nets whose
+# pins were added, moved or resized lose their wires before incremental
+# global and detailed routing. Cells that were placed before the ECO stay
+# where they are while the new and resized cells are legalized.
+
+set build_dir $::env(BUILD_DIR)
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+read_db $build_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+set rules $platform_dir/rcx_patterns.rules
+
+extract_parasitics -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cells and nets before the ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5  -repair_tns 100
+repair_timing -hold  -hold_margin  10 -max_buffer_percent 10
+
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] &&
+      ![[$inst getMaster] isFiller] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of the changed nets
+set changed_insts 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::report "ECO: $changed_insts cells added, moved or resized, $rerouted nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+
+detailed_route \
+  -output_drc           $report_dir/5_3_eco_drc.rpt \
+  -droute_end_iter      64 \
+  -or_seed              1 \
+  -verbose              1
+
+extract_parasitics -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/5_3_eco_setup.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/5_3_eco_hold.txt
+
+write_db $build_dir/5_3_eco.odb
