@@ -58,7 +58,7 @@ $(eval $(call input_sum,final,$(FLOW_SCRIPTS)/final.tcl $(TIMED_DEPS)))
 .PHONY: FORCE
 FORCE:
 
-.PHONY: all synth floorplan place cts route gds clock-report clock-report-final signoff picture four-state slvt-share ci ci-flow check-floorplan check-chains clean
+.PHONY: all synth floorplan place cts route gds clock-report clock-report-final signoff picture four-state slvt-share ci ci-flow check-floorplan check-chains scan-shift scan-shift-bad clean
 
 all: place
 
@@ -221,6 +221,14 @@ check-chains: $(BUILD_DIR)/6_final.odb
 # SLVT share of the placed design
 slvt-share: $(BUILD_DIR)/3_place.odb
 	openroad -python -no_splash -exit scripts/slvt_share.py $(BUILD_DIR)/3_place.odb
+
+# Shift through every scan chain of the stitched netlist (Icarus)
+scan-shift:
+	bash scripts/scan_shift.sh
+
+# The same on a copy with two scan inputs of chain 7 swapped; it must fail
+scan-shift-bad:
+	! bash scripts/scan_shift.sh --bad
 
 # No control output unknown after reset (Icarus)
 four-state:
