@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl : global routing, repair on routed estimates, antennas
+# global_route.tcl : global routing and its timing estimate
 # ============================================================================
 
 set build_dir $::env(BUILD_DIR)
@@ -25,29 +25,19 @@ global_route \
   -congestion_iterations  50 \
   -congestion_report_file $report_dir/5_1_congestion.rpt \
   -verbose
-
-# Repair on global-route parasitics
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold  -hold_margin 10 -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
+write_guides $build_dir/5_1_route.guide
+write_db $build_dir/5_1_grt.odb
 
 # The kit's technology LEF carries no antenna rules and its library no
 # diode, so check_antennas has nothing to judge. Sign-off checks antennas on
 # the final layout.
 check_placement -verbose
 
+# Timing on global-route parasitics
+# Repair here re-routes the nets around every buffer it inserts, which took
+# over 20 minutes without finishing at this size. The tree step left setup
+# and hold met on placement parasitics, and the ECO stage repairs what the
+# routed and extracted design still misses.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -56,6 +46,3 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
   -fields {slew cap fanout} -digits 1 > $report_dir/5_1_setup.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/5_1_hold.txt
-
-write_guides $build_dir/5_1_route.guide
-write_db $build_dir/5_1_grt.odb
