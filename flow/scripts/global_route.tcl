@@ -16,9 +16,13 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Routing resources
+# Overflow came only on the horizontal M4 and M6, at the SRAM pin edges and
+# over the macro columns, while they were a third used. The upper layers
+# keep a tenth in reserve, M2 and M3 more for pin access.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.10
 set_global_routing_layer_adjustment M2    0.40
+set_global_routing_layer_adjustment M3    0.25
 
 pin_access
 global_route \
