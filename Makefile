@@ -22,6 +22,7 @@ TIMED_DEPS    := $(STAGE_DEPS) $(FUNC_SDC) $(FLOW_SDC)
 
 export FLOW_HOME
 .DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
 # Input sums

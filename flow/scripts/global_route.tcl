@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl : global routing and its timing estimate
+# global_route.tcl : global routing and repair on its estimates
 # ============================================================================
 
 set build_dir $::env(BUILD_DIR)
@@ -29,19 +29,27 @@ global_route \
   -congestion_iterations  50 \
   -congestion_report_file $report_dir/5_1_congestion.rpt \
   -verbose
-write_guides $build_dir/5_1_route.guide
-write_db $build_dir/5_1_grt.odb
 
 # The kit's technology LEF carries no antenna rules and its library no
 # diode, so check_antennas has nothing to judge. Sign-off checks antennas on
 # the final layout.
 check_placement -verbose
 
-# Timing on global-route parasitics
-# Repair here re-routes the nets around every buffer it inserts, which took
-# over 20 minutes without finishing at this size. The tree step left setup
-# and hold met on placement parasitics, and the ECO stage repairs what the
-# routed and extracted design still misses.
+# Repair on global-route parasitics
+# Long routes left slews of several nanoseconds on a few nets (the reset
+# synchronizers among them), which placement estimates had missed.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -setup_margin 0  -repair_tns 100
+repair_timing -hold  -hold_margin  10 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+write_guides $build_dir/5_1_route.guide
+write_db $build_dir/5_1_grt.odb
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
