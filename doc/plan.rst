@@ -496,6 +496,27 @@ chunk buffer to bank group write pins       one cycle across about 150 um
 ``tex_out``                                 at the pins in the strips
 =========================================== ==================================
 
+7.1 RTL freeze of revision A
+----------------------------
+
+The RTL of revision A is frozen at commit ``c85a819``, the RTL that every run
+from run 004 on was built from. Scan, the clock trees and the flow's repairs
+change the netlist after synthesis, never the RTL. After the freeze, an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in the run records.
+
+The outline that 47% starting utilization gives from the frozen netlist
+(10,580.1 um2 of standard cells and 18,022.0 um2 of macros) is given in the
+following table. The die adds ten rows on each side for the pins.
+
+=============== ================ =================
+Item            Core             Die
+=============== ================ =================
+Width           275.886 um       281.286 um
+Height          220.590 um       225.990 um
+Area            60,857.7 um2     63,567.8 um2
+=============== ================ =================
+
 8 Revision B
 ============
 

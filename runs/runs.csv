@@ -6,3 +6,6 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 005,floorplan_check_bad_input,floorplan check,,,,,,
 006,four_state_after_reset,four-state simulation,,,,,,
 007,slvt_share,SLVT share check,,,,,,
+008,scan_and_first_tree,clock tree,3.7,0,-69.0,,,
+009,gate_aware_chains,clock tree,1.9,0,9.6,,,
+010,global_route_overflow,global route,-366.9,-45164,-88.4,1306,,
