@@ -40,7 +40,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5  -repair_tns 100
-repair_timing -hold  -hold_margin  10 -max_buffer_percent 10
+# No hold margin: the cell count is near its ceiling of 100,000, and the
+# extracted parasitics are the ones sign-off reads.
+repair_timing -hold  -hold_margin  0  -max_buffer_percent 2
 
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
