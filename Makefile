@@ -161,7 +161,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_eco.odb $(SUMS)/final.sum
 # stream loses its vias with a warning only.
 $(BUILD_DIR)/klayout.lyt: $(SUMS)/klayout.sum
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $< --output $@ --reference-dir $(BUILD_DIR) \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ --reference-dir $(BUILD_DIR) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
