@@ -15,6 +15,8 @@ SHIFT_SDC     := flow/sdc/athabasca_shift.sdc
 RTL           := $(wildcard rtl/*.sv)
 
 OPENROAD      := openroad -no_init -no_splash -threads 8 -exit
+# Detailed routing runs alone and takes most of the flow's time
+ROUTER        := openroad -no_init -no_splash -threads 14 -exit
 STAGE_ENV     := BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
                  SDC_FILE=$(FLOW_SDC) QT_QPA_PLATFORM=offscreen
 STAGE_DEPS    := $(FLOW_SCRIPTS)/libraries.tcl
@@ -147,12 +149,12 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(SUMS)/global_route.sum
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log $(FLOW_SCRIPTS)/global_route.tcl
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SUMS)/detail_route.sum
-	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log $(FLOW_SCRIPTS)/detail_route.tcl
+	$(ROUTE_ENV) $(ROUTER) -log $(BUILD_DIR)/logs/5_2_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
 # Timing ECO on the routed database: repair on extracted parasitics, then
 # incremental routing of the nets that changed
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(SUMS)/eco.sum
-	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco.log $(FLOW_SCRIPTS)/eco.tcl
+	$(ROUTE_ENV) $(ROUTER) -log $(BUILD_DIR)/logs/5_3_eco.log $(FLOW_SCRIPTS)/eco.tcl
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_eco.odb $(SUMS)/final.sum
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log $(FLOW_SCRIPTS)/final.tcl

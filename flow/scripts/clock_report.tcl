@@ -18,6 +18,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max
 
 # Late arrival of the rising clock edge at a pin, in ps

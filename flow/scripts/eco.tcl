@@ -22,6 +22,7 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 
 extract_parasitics -ext_model_file $rules
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -99,6 +100,7 @@ detailed_route \
   -verbose              1
 
 extract_parasitics -ext_model_file $rules
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -28,6 +28,7 @@ write_verilog $build_dir/6_final.v
 # Extracted timing
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+read_sdc $::env(SDC_FILE)
 
 report_worst_slack -max
 report_worst_slack -min

@@ -37,8 +37,13 @@ check_placement -verbose
 
 # Repair on global-route parasitics
 # Long routes left slews of several nanoseconds on a few nets (the reset
-# synchronizers among them), which placement estimates had missed.
+# synchronizers among them), which placement estimates had missed. The
+# constraints are read again once parasitics exist, because the port
+# budgets are measured from the mean clock arrival at that moment: read
+# before, the clock wires count for nothing and the mean comes out 60 ps or
+# more early.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 repair_design
