@@ -27,6 +27,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# A clean database passes through untouched, since any routing pass costs
+# about 20 minutes at this size.
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  utl::report "ECO: setup and hold are met on extracted parasitics, nothing to repair"
+  write_db $build_dir/5_3_eco.odb
+  exit
+}
+
 # Cells and nets before the ECO
 set before [dict create]
 foreach inst [$block getInsts] {
