@@ -195,8 +195,13 @@ clock-report-final: $(BUILD_DIR)/6_final.odb
 signoff: $(BUILD_DIR)/6_final.gds
 	bash scripts/signoff.sh
 
-# Layout picture for the run records, cut to a 16-colour palette
-picture: runs/placed.png
+# Layout pictures for the run records, cut to a 16-colour palette
+picture: runs/placed.png runs/routed.png
+
+runs/routed.png: $(BUILD_DIR)/6_final.odb
+	PICTURE_DB=$< PICTURE_PNG=$(BUILD_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
+	convert $(BUILD_DIR)/6_final.png -colors 16 PNG8:$@
 
 runs/placed.png: $(BUILD_DIR)/3_place.odb
 	convert $(BUILD_DIR)/3_place.png -colors 16 PNG8:$@
