@@ -226,6 +226,41 @@ def pin_edge(inst):
     return {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}.get(inst.getOrient(), "rotated")
 
 
+def check_macro_pins(checker, block):
+    # Each signal pin of a macro on a routing layer must have a track through its centre
+    tech = block.getDataBase().getTech()
+    tracks = {}
+    for inst in macros(block):
+        off_track = []
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in iterm.getMTerm().getMPins():
+                for box in mpin.getGeometry():
+                    layer = box.getTechLayer()
+                    if layer is None or layer.getType() != "ROUTING":
+                        continue
+                    if layer.getName() not in tracks:
+                        grid = block.findTrackGrid(layer)
+                        horizontal = layer.getDirection() == "HORIZONTAL"
+                        tracks[layer.getName()] = (horizontal,
+                                                   set(grid.getGridY() if horizontal else grid.getGridX()))
+                    horizontal, lines = tracks[layer.getName()]
+                    # Macros stand in R0, MY, MX or R180 only
+                    outline = inst.getBBox()
+                    orient = inst.getOrient()
+                    if horizontal:
+                        offset = (box.yMin() + box.yMax()) // 2
+                        centre = outline.yMin() + offset if orient in ("R0", "MY") else outline.yMax() - offset
+                    else:
+                        offset = (box.xMin() + box.xMax()) // 2
+                        centre = outline.xMin() + offset if orient in ("R0", "MX") else outline.xMax() - offset
+                    if centre not in lines:
+                        off_track.append(iterm.getMTerm().getName())
+        checker.check(not off_track, f"macro {clean_name(inst)}: {len(off_track)} pins off their layer's tracks"
+                      + (f" ({', '.join(off_track[:3])} ...)" if off_track else ""))
+
+
 def check_macros(checker, block):
     core = core_of(block)
     center_x = (core[0] + core[2]) / 2
@@ -460,6 +495,7 @@ def main():
     check_keepouts(checker, block)
     check_pins(checker, block)
     check_macros(checker, block)
+    check_macro_pins(checker, block)
     check_layers(checker, database, block)
     if arguments.chains:
         check_chains(checker, block)

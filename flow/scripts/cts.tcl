@@ -189,19 +189,20 @@ if {$open_clocks > 0} {
 # ----------------------------------------------------------------------------
 # Repair against the tree
 # ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# The constraints are read once parasitics exist, so that the port budgets
+# follow the mean clock arrival with the clock wires counted.
 set_propagated_clock [all_clocks]
-
 detailed_placement
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 report_clock_latency -clocks {clk pclk}
 report_worst_slack -max
 report_worst_slack -min
 
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold  -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold  -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -75,6 +75,24 @@ proc snap {value pitch origin direction} {
   return [expr {$origin + $steps * $pitch}]
 }
 
+# Every SRAM pin is an M4 rectangle centred 12 nm above a multiple of 48 nm
+# from the macro's origin, and the M4 tracks lie 12 nm above multiples of
+# 48 nm. Off that grid no track passes through a pin's centre, and detailed
+# routing stopped on such pins (DRT-0255). Macro origins therefore sit on a
+# row and on a multiple of the M4 pitch at once: every 8 rows (2.16 um) from
+# the first row that meets both.
+set track_pitch_dbu [expr {round(0.048 * $dbu)}]
+set row_dbu         [expr {round($row_height * $dbu)}]
+set rows_per_step   1
+while {($rows_per_step * $row_dbu) % $track_pitch_dbu != 0} {
+  incr rows_per_step
+}
+set macro_pitch [expr {$rows_per_step * $row_height}]
+set macro_y0    $core_y0
+while {round($macro_y0 * $dbu) % $track_pitch_dbu != 0} {
+  set macro_y0 [expr {$macro_y0 + $row_height}]
+}
+
 proc place_sram {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -89,11 +107,11 @@ proc place_sram {inst x y orientation} {
 set bank_master   [[dict get $banks 0 0] getMaster]
 set bank_width    [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height   [expr {double([$bank_master getHeight]) / $dbu}]
-set bank_pitch_y  [expr {ceil($bank_height / $row_height - 1e-6) * $row_height}]
+set bank_pitch_y  [expr {ceil($bank_height / $macro_pitch - 1e-6) * $macro_pitch}]
 set column_height [expr {3 * $bank_pitch_y + $bank_height}]
 set field_width   [expr {[llength $groups] * $bank_width + 2 * $channel}]
 
-set column_y [snap [expr {($core_y0 + $core_y1 - $column_height) / 2}] $row_height $core_y0 down]
+set column_y [snap [expr {($core_y0 + $core_y1 - $column_height) / 2}] $macro_pitch $macro_y0 down]
 set x        [snap [expr {($core_x0 + $core_x1) / 2 - 2 * $bank_width - $channel}] $site_width $core_x0 down]
 if {[llength $groups] == 3} {
   set x [snap [expr {($core_x0 + $core_x1 - $field_width) / 2}] $site_width $core_x0 down]
@@ -123,22 +141,22 @@ set field_x1 [expr {$x - $site_width}]
 set line_master [[dict get $wcb even] getMaster]
 set line_width  [expr {double([$line_master getWidth]) / $dbu}]
 set line_height [expr {double([$line_master getHeight]) / $dbu}]
-set line_pitch  [expr {ceil($line_height / $row_height - 1e-6) * $row_height}]
+set line_pitch  [expr {ceil($line_height / $macro_pitch - 1e-6) * $macro_pitch}]
 
 set wcb_x [snap [expr {$core_x0 + $channel}] $site_width $core_x0 up]
-place_sram [dict get $wcb even]     $wcb_x     $core_y0                             MY
-place_sram [dict get $wcb odd]      $wcb_x     [expr {$core_y0 + $line_pitch}]      MY
+place_sram [dict get $wcb even]     $wcb_x     $macro_y0                            MY
+place_sram [dict get $wcb odd]      $wcb_x     [expr {$macro_y0 + $line_pitch}]     MY
 
 set staging_x [snap [expr {$core_x1 - $channel - $line_width}] $site_width $core_x0 down]
-place_sram [dict get $staging even] $staging_x $core_y0                             R0
-place_sram [dict get $staging odd]  $staging_x [expr {$core_y0 + $line_pitch}]      R0
+place_sram [dict get $staging even] $staging_x $macro_y0                            R0
+place_sram [dict get $staging odd]  $staging_x [expr {$macro_y0 + $line_pitch}]     R0
 
 set record_master [[dict get $records lo] getMaster]
 set record_width  [expr {double([$record_master getWidth]) / $dbu}]
 set record_height [expr {double([$record_master getHeight]) / $dbu}]
-set record_pitch  [expr {ceil($record_height / $row_height - 1e-6) * $row_height}]
+set record_pitch  [expr {ceil($record_height / $macro_pitch - 1e-6) * $macro_pitch}]
 set record_x      [snap [expr {$core_x1 - $channel - $record_width}] $site_width $core_x0 down]
-set record_y      [snap [expr {$core_y1 - $record_pitch - $record_height}] $row_height $core_y0 down]
+set record_y      [snap [expr {$core_y1 - $record_pitch - $record_height}] $macro_pitch $macro_y0 down]
 place_sram [dict get $records lo]   $record_x  $record_y                            R0
 place_sram [dict get $records hi]   $record_x  [expr {$record_y + $record_pitch}]   R0
 
