@@ -9,3 +9,6 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 008,scan_and_first_tree,clock tree,3.7,0,-69.0,,,
 009,gate_aware_chains,clock tree,1.9,0,9.6,,,
 010,global_route_overflow,global route,-366.9,-45164,-88.4,1306,,
+011,budgets_after_parasitics,global route,,,-80.2,,,
+012,release_build,detailed route (stopped),-13.9,-97.6,-11.9,0,,
+013,macro_pins_on_track,floorplan check,,,,,,
