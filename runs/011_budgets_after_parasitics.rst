@@ -31,7 +31,6 @@ Global route, the ECO, the final report and the clock report now read the
 SDC again after estimating or extracting parasitics. Global routing of the
 release build was restarted with that change.
 
-Not fixed in this pass: the clock-tree stage still reads the SDC before it
-estimates parasitics, so its setup and hold repair (6,425 hold buffers in
-run 009) worked against the early mean. Global route repairs again against
-the corrected budgets, but the buffers that the tree stage added stay.
+The clock-tree stage was fixed the same way after run 012. Its hold buffers
+did not fall with it (run 014), so the early budgets were not their main
+cause.

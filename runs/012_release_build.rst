@@ -44,8 +44,7 @@ the single-cycle allocation loop (``u_store.take`` to ``u_alloc.next_chunk``)
 and -11.9 ps of hold on task data inputs into the write-combining path.
 
 The standard-cell count after global routing, 97,070, is near the
-specification's ceiling of 100,000. Hold buffers are 8,000 of it, and most
-of the 6,060 added after the tree answer the early port budgets of run 011.
+specification's ceiling of 100,000. Hold buffers are about 8,000 of it.
 
 Detailed routing
 ----------------

@@ -12,3 +12,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 011,budgets_after_parasitics,global route,,,-80.2,,,
 012,release_build,detailed route (stopped),-13.9,-97.6,-11.9,0,,
 013,macro_pins_on_track,floorplan check,,,,,,
+014,tree_after_track_fix,clock tree,-0.8,-0.8,7.8,,,

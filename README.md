@@ -44,7 +44,7 @@ command behind each figure. Run 012 is the release build of commits
 | Core clock, revision B | 1136 ps | not started | |
 | Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 | `signoff --only goals`, run 012 |
 | Launch latency, resident task | at most 8 cycles | 6 | `signoff --only goals`, run 012 |
-| Standard cells | about 50,000 (ceiling 100,000) | 77,691 synthesized; 97,070 after global routing, with 8,000 hold buffers | run 012 |
+| Standard cells | about 50,000 (ceiling 100,000) | 77,691 synthesized; 97,070 after global routing, with 8,000 hold buffers (run 012); 95,977 after the tree in run 014 | runs 012 and 014 |
 | Macros | 22 | 22 | run 012 |
 | Outline | 1.25:1 at 47% starting utilization | core 275.886 x 220.590 um, die 281.286 x 225.990 um, 47.00% | floorplan, run 012 |
 | Scan | 23 chains on clk, 1 on pclk | 18,863 scan flops, chains of 815/816 and 106; every chain flushes on the clock-tree netlist (24 chains, 0 failures) | `make scan-shift` on the database of run 009 |
@@ -68,10 +68,10 @@ command behind each figure. Run 012 is the release build of commits
   layout picture of a routed design; runs/global_routed.png shows run 012
   after global routing.
 - The standard-cell count after global routing (97,070 in run 012) is near
-  the ceiling of 100,000, with about 8,000 hold buffers. Most of the 6,060
-  added after the tree answered port budgets measured before parasitics
-  existed (run 011); the tree stage now reads its constraints after them,
-  which has not yet been measured.
+  the ceiling of 100,000, with about 8,000 hold buffers. Reading the
+  constraints after the parasitics at the tree left the count where it was
+  (6,691 hold buffers in run 014), so their cause, most likely the spread of
+  the gated subtrees, is still open.
 - Clock-gated subtrees spread over 163 ps at the tree, and the SRAMs are
   clocked about 40 ps after the mean register (run 009).
 - Hold repair after global routing re-routes around each buffer and took
