@@ -67,37 +67,62 @@ foreach inst [$block getInsts] {
 }
 
 # Wires of the changed nets
-set changed_insts 0
-set touched [dict create]
+proc add_signal_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set ::touched [$net getName] $net
+    }
+  }
+}
+
+set ::touched [dict create]
+set changed {}
+set rows [dict create]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   set name [$inst getName]
   if {[dict exists $before $name] &&
       [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  incr changed_insts
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  lappend changed $inst
+  add_signal_nets $inst
+}
+set changed_insts [llength $changed]
+
+# A new or resized cell can take the access points of its neighbours' pins,
+# and the router then stops on an untouched net (DRT-1231). The nets of
+# every cell within a micron along the same row are routed again too.
+set reach [expr {[$block micronsToDbu 1.0]}]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max other
+    if {$other ne $inst && $x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
+      add_signal_nets $other
+      incr neighbours
     }
   }
 }
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
+    dict set ::touched $name $net
   }
 }
 set rerouted 0
-dict for {name net} $touched {
+dict for {name net} $::touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-utl::report "ECO: $changed_insts cells added, moved or resized, $rerouted nets to route again"
+utl::report "ECO: $changed_insts cells added, moved or resized, $neighbours neighbours, $rerouted nets to route again"
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 

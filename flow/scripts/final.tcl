@@ -14,10 +14,10 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Fill
-# Decaps first, then plain fillers for the gaps they leave
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only. The decap cells carry M1 obstructions, which the
+# router has not seen once the design is routed, so they can break spacing
+# to its wires and patches.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 
