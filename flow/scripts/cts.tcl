@@ -24,6 +24,7 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -14,6 +14,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set report_dir $build_dir/reports

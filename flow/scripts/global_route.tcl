@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
