@@ -17,7 +17,10 @@ file mkdir $report_dir
 # Plain fillers only. The decap cells carry M1 obstructions, which the
 # router has not seen once the design is routed, so they can break spacing
 # to its wires and patches.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour needs its own, so that the implant runs on.
+filler_placement {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
