@@ -13,3 +13,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 012,release_build,detailed route (stopped),-13.9,-97.6,-11.9,0,,
 013,macro_pins_on_track,floorplan check,,,,,,
 014,tree_after_track_fix,clock tree,-0.8,-0.8,7.8,,,
+015,hold_delay_cells,clock tree,-0.8,-0.8,8.9,,,
+016,release_routed,detailed route,136.5,0,-46.8,0,0,32115

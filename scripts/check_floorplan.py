@@ -431,8 +431,9 @@ def next_stage(net):
         if current is None or current.getId() in seen:
             continue
         seen.add(current.getId())
+        # A chain flop can also drive a functional output through a buffer
         for bterm in current.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
                 return bterm
         for iterm in current.getITerms():
             if not iterm.isInputSignal():

@@ -93,11 +93,6 @@ names  = ["l2_awaddr[0]", "l2_awaddr[1]", "l2_awaddr[2]", "l2_awaddr[3]", "l2_aw
 reason = "fixed AXI fields: 64-byte line addresses, two-beat INCR bursts of 32 bytes on ID 0"
 
 [[allow]]
-what   = "constant_output"
-names  = ["scan_out*"]
-reason = "scan outputs are tied low in the RTL and driven by the chains that are stitched after global placement"
-
-[[allow]]
 what   = "unread_input"
 names  = ["l2_bid", "l2_rid", "l2_bresp[0]", "l2_rresp[0]"]
 reason = "one AXI ID is used, so response IDs carry nothing, and resp[1] alone marks an error"
@@ -106,11 +101,6 @@ reason = "one AXI ID is used, so response IDs carry nothing, and resp[1] alone m
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "pready is registered from the setup phase, so the access phase needs no decode; byte offsets and the upper write bits address no register bit"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in*"]
-reason = "scan inputs are read only by the chains that are stitched after global placement"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings between clk and pclk
