@@ -69,6 +69,23 @@ the SRAM's at 341.1 ps at the fast corner, and the SRAM's hold time is
 expected from global-route estimates, and is not explained yet. Run 017
 reads the same database in sign-off.
 
-The ECO stage was still repairing hold when the session's time ran out, so
-the stage, the final database after it and the sign-off run of
-``make signoff`` were not reached in this build.
+The hold repair stopped at its limit of 2% of the instances with the
+worst endpoint hardly moved, and the incremental global route then
+stopped the stage::
+
+        final |       0 |       0 |            0 |    +0.7% | -43.314 | -15283.794 | u_expand.g_port[2].u_fifo.g_entry[4].data[225]$_DFF_P_/SI
+    [WARNING RSZ-0066] Unable to repair all hold violations.
+    ECO: 3262 cells added, moved or resized, 10903 neighbours, 9085 nets to route again
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: eco.tcl, 127 GRT-0116
+
+The ECO stage sets none of the layer reserves that the global-route stage
+sets, and it read a routed database into a new session, so its global
+router saw every routed wire with the full capacity of each layer. That is
+the first thing to mend. The repair of 2,498 hold misses on extracted
+parasitics also took over 40 minutes, and the SRAM write-data misses need
+the SRAMs' clock to come earlier rather than buffers.
+
+So ``make signoff`` stopped after detailed routing in this build, with no
+final database, GDS or sign-off run of its own. Run 017 took the routed
+database on by hand.

@@ -10,7 +10,7 @@ neighbouring cluster crosses it with two register stages. It is one flat
 ASAP7 block, `athabasca`, with 22 SRAM macros, planned for sign-off at
 850 MHz (revision A) and 880 MHz by timing ECO (revision B).
 
-![Global-routed design, run 012](runs/global_routed.png)
+![Routed design before its ECO, run 017](runs/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -20,62 +20,70 @@ in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Revision A is **not signed off**. Its RTL is frozen at commit `c85a819`
-(specification, section 7.1). The flow now runs at full size from the RTL
+(specification, section 7.1). The flow runs at full size from the RTL
 through scan insertion, the clock trees, global and detailed routing, a
 scripted ECO stage, fill and the GDS, and `make signoff` follows it with the
-whole `signoff` run and the project's own checks. The release build of this
-pass (run 012, a clean clone built with `make signoff`) routed globally
-without overflow, and detailed routing then stopped on SRAM pins that no M4
-track passed through (DRT-0255). The macros now stand on the M4 track grid
-(run 013, checked on the floorplan), but no build has been routed in detail
-with that fix. So there is no routed database, no GDS and no whole `signoff`
-run yet, hence no sign-off verdict and no runs/signoff.csv; the checks that
-did run are in the table. Every open item is in [signoff/pending](signoff/pending).
-Revision B has not been started.
+whole `signoff` run and the project's own checks.
+
+The release build of this pass (run 016, a clean clone of `a0e0e39` built
+with `make signoff`, restarted at `03db06d` for the router's thread count)
+routed in detail with no violation. Its ECO stage found setup met and 2,498
+hold misses on extracted parasitics, repaired some of them, and then
+stopped in its incremental global route with congestion (GRT-0116), so
+`make signoff` has not yet reached a final database of its own. The routed database before the ECO was then taken through fill,
+the GDS, the whole `signoff` run and the project's own checks by the same
+commands at commit `7d711d6` (run 017). That is the first sign-off run on a
+routed, streamed revision A; it is not the output of `make signoff`, and it
+lacks the ECO. There is no runs/signoff.csv yet. Every open item is in
+[signoff/pending](signoff/pending). Revision B has not been started.
 
 The table gives the targets against the measured results, with the run or
-command behind each figure. Run 012 is the release build of commits
-`ac00a80` (to the clock tree) and `004afeb` (from global routing on).
+command behind each figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, revision A | 1176 ps at SS, 0.63 V, 100 C | setup WNS -13.9 ps, TNS -97.6 ps after global routing, on its estimated parasitics; not extracted | run 012 |
-| Hold | no negative slack at either corner | -11.9 ps after global routing, on its estimated parasitics | run 012 |
+| Core clock, revision A | 1176 ps at SS, 0.63 V, 100 C | setup -4.3 ps (1 input-port endpoint) and output setup -12.7 ps (6 endpoints) at SS in functional mode, on extracted parasitics, before the ECO; shift mode misses by up to 4.16 ns on paths from the reset ports | run 017 |
+| Hold | no negative slack at either corner | -20.7 ps at FF on 103 SRAM input pins and -1.8 ps at SS on 2 endpoints, before the ECO | run 017 |
 | Core clock, revision B | 1136 ps | not started | |
 | Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 | `signoff --only goals`, run 012 |
 | Launch latency, resident task | at most 8 cycles | 6 | `signoff --only goals`, run 012 |
-| Standard cells | about 50,000 (ceiling 100,000) | 77,691 synthesized; 97,070 after global routing, with 8,000 hold buffers (run 012); 95,977 after the tree in run 014 | runs 012 and 014 |
-| Macros | 22 | 22 | run 012 |
-| Outline | 1.25:1 at 47% starting utilization | core 275.886 x 220.590 um, die 281.286 x 225.990 um, 47.00% | floorplan, run 012 |
-| Scan | 23 chains on clk, 1 on pclk | 18,863 scan flops, chains of 815/816 and 106; every chain flushes on the clock-tree netlist (24 chains, 0 failures) | `make scan-shift` on the database of run 009 |
-| Global routing | no overflow | 0 on M2 to M7 | run 012 |
-| SLVT share of cells | at most 35% | 0.0% after placement (15 cells) | run 012 |
-| Static IR drop | at most 3% per rail | not measured on the routed design | |
-| Bench, coverage, mutants, design, size | `signoff` | pass | `signoff --only` on the release clone, run 012 |
-| Constraints, exceptions, taps | `signoff --early` | pass in both modes (PARTIAL, the best an early run gives) on the stitched database of run 009 | `signoff --early`; CI runs it on every landing |
-| Equivalence, structure, crossings, DRC, LVS, power, IR, extracted timing | `signoff` | not run in this pass | |
+| Standard cells | about 50,000 (ceiling 100,000) | 77,691 synthesized; 97,412 routed, about 7,700 of them hold buffers | runs 016 and 017 |
+| Macros | 22 | 22 | run 017 |
+| Outline | 1.25:1 at 47% starting utilization | core 275.886 x 220.590 um, die 281.286 x 225.990 um, 47.00% | `check_floorplan.py`, run 017 |
+| Scan | 23 chains on clk, 1 on pclk | 18,863 scan flops, chains of 815/816 and 106; every chain flushes on the final netlist (24 chains, 0 failures) | `scan_shift.sh`, run 017 |
+| Global routing | no overflow | 0 on M2 to M7 | run 016 |
+| Detailed routing | no violation | 0 after nine passes, 2 h 57 min at 14 threads | run 016 |
+| SLVT share of cells | at most 35% | 0.18% (176 cells) | `slvt_share.py`, run 017 |
+| Four-state after reset | no unknown control output | pass | `four_state.sh`, run 017 |
+| Sign-off checks | `signoff` | run 017, not finished: 16 checks pass (equivalence, gate-level simulation, crossings, LVS, power, grid, placement, macros among them), and structure missed only on two scan-port allowances that are now removed; slack and electrical (542 pins over the slew limit at SS) are open; DRC, routing, IR drop, clocks, sdc, constrained, exceptions and mutants had not reported when the session ended | run 017 |
 
 ## Open
 
-- The whole `signoff` run on the routed database, with runs/signoff.csv, and
-  with it equivalence, structure, crossings, gate-level simulation, DRC, LVS,
-  power, IR drop and extracted timing at both corners in both modes.
-- Timing after global routing misses by 13.9 ps of setup on the single-cycle
-  allocation loop and by 11.9 ps of hold on task data inputs (run 012); the
-  ECO stage, which repairs on extracted parasitics after detailed routing,
-  has not run yet.
-- Detailed routing with the macros on the M4 track grid (run 013), and the
-  layout picture of a routed design; runs/global_routed.png shows run 012
-  after global routing.
-- The standard-cell count after global routing (97,070 in run 012) is near
-  the ceiling of 100,000, with about 8,000 hold buffers. Reading the
-  constraints after the parasitics at the tree left the count where it was
-  (6,691 hold buffers in run 014), so their cause, most likely the spread of
-  the gated subtrees, is still open.
-- Clock-gated subtrees spread over 163 ps at the tree, and the SRAMs are
-  clocked about 40 ps after the mean register (run 009).
-- Hold repair after global routing re-routes around each buffer and took
-  32 minutes for 1,865 buffers.
+- `make signoff` to its end on one clean checkout. The ECO stage of run 016
+  stopped in its incremental global route (GRT-0116): it sets none of the
+  global-route stage's layer reserves, and its repair had left hold at
+  -43.3 ps after 3,262 changed cells. runs/signoff.csv waits on it.
+- The rest of the whole sign-off run of run 017 (DRC, routing, IR drop,
+  clocks, sdc, constrained, exceptions, mutants), which the end of the
+  session cut off.
+- Shift-mode setup and output setup from the reset ports (up to -4.16 ns)
+  and 542 pins over the slew limit at SS, worst at the reset synchronizers'
+  SETN pins (run 017); neither has been read yet.
+- Hold on extracted parasitics: -46.8 ps at the fast corner on SRAM
+  write-data pins before the ECO (runs 016 and 017). The SRAMs are clocked
+  44 ps after the mean register at SS (run 017), since each hangs on a
+  register-tree leaf through a buffer of its own.
+- Hold repair on a routed database is slow: the ECO's repair of 2,498
+  endpoints took over 40 minutes (run 016). Hold repair after
+  global routing took 32 minutes for about 1,000 to 1,900 buffers.
+- Setup moved from -7.8 ps at global route to +136.5 ps on extracted
+  parasitics (run 016); the size of that gap is not explained.
+- The standard-cell count, 97,412 when routed, is near the ceiling of
+  100,000. The kit's delay cells, freed for hold repair after run 016 was
+  started, took the tree stage from 6,691 to 4,884 hold buffers (run 015);
+  no routed build has them yet. The gated subtrees spread over 168 ps.
+- Detailed routing took 2 h 57 min and peaked at 47.7 GB at 14 threads
+  (run 016); the Makefile now routes at 10 threads.
 - The fast-corner Liberty of the kit's SIMPLE RVT cells has arcs that the
   slow one lacks (STA-1111 on XOR2, XNOR2 and HAxp5), so the flow's two-corner
   sessions warn on them; sign-off reads the corners itself.
