@@ -16,6 +16,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The global-route stage's reserves. Without them the incremental route saw
+# full layers under the routed wires and stopped with congestion (GRT-0116).
+set_global_routing_layer_adjustment M2-M7 0.10
+set_global_routing_layer_adjustment M2    0.40
+set_global_routing_layer_adjustment M3    0.25
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
