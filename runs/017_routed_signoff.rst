@@ -118,7 +118,11 @@ design misses setup by 4.3 ps on one input-port path and hold by 20.7 ps
 at the fast corner on 103 SRAM input pins, before any ECO. The shift-mode
 misses all start at the reset ports (``presetn``, ``rst_n``), and their
 cause has not been read yet. The slews of 13 ns are at the reset
-synchronizers' SETN pins, whose driver has not been read yet either.
+synchronizers' SETN pins. The final database has two tie cells in all: one
+TIEHIx1 drives 142 pins, SETN among them, and one TIELOx1 drives 97. The
+resize stage now gives each tie load a cell of its own
+(``repair_tie_fanout``, 239 cells on the stitched database); no routed
+build has it yet, and the other slew misses have not been read.
 
 Not checked
 -----------

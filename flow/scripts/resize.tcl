@@ -9,6 +9,14 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Ties
+# One TIEHI drove 142 SETN pins of the reset synchronizers, with 13 ns of
+# slew on the routed design (run 017), so every tie load gets its own cell.
+foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
+  set library [get_name [get_property [lindex [get_lib_cells [file dirname $tie]] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$tie
+}
+
 estimate_parasitics -placement
 repair_design
 report_worst_slack -max
