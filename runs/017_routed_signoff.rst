@@ -116,8 +116,21 @@ and the same shift-mode misses at TT and FF, with three more items that
 only the report's file, not yet written, names. In functional mode the
 design misses setup by 4.3 ps on one input-port path and hold by 20.7 ps
 at the fast corner on 103 SRAM input pins, before any ECO. The shift-mode
-misses all start at the reset ports (``presetn``, ``rst_n``), and their
-cause has not been read yet. The slews of 13 ns are at the reset
+misses all start at the reset ports (``presetn``, ``rst_n``). The worst one
+is a constraint fault: in shift, ``presetn`` carries half the 10 ns shift
+period as its input delay against ``pclk``, and its path into the core
+domain's synchronizer of the APB reset (``u_sync_apb_reset.stage1``) then
+falls under the shift SDC's bound of one core period between the two
+clocks, 1.176 ns, which the input delay alone exceeds::
+
+                              5.0000    5.1409 v input external delay
+                    0.0426    0.0003    5.3309 v u_sync_apb_reset.stage1$_SDFF_PN0_/D (DFFHQNx1_ASAP7_75t_R)
+                              1.1760    1.1760   max_delay
+                                       -4.1557   slack (VIOLATED)
+
+The output misses, from ``rst_n`` to the launch valid outputs, spend half
+the period on each side, so they leave no time for the logic between; they
+have not been read further. The slews of 13 ns are at the reset
 synchronizers' SETN pins. The final database has two tie cells in all: one
 TIEHIx1 drives 142 pins, SETN among them, and one TIELOx1 drives 97. The
 resize stage now gives each tie load a cell of its own

@@ -66,8 +66,9 @@ command behind each figure.
 - The rest of the whole sign-off run of run 017 (DRC, routing, IR drop,
   clocks, sdc, constrained, exceptions, mutants), which the end of the
   session cut off.
-- Shift-mode setup and output setup from the reset ports (up to -4.16 ns,
-  not read yet) and 542 pins over the slew limit at SS (run 017). The worst
+- Shift-mode setup and output setup from the reset ports (up to -4.16 ns):
+  the worst is the shift SDC's one-core-period bound between the clocks
+  applied to `presetn`, whose input delay alone is 5 ns (run 017) and 542 pins over the slew limit at SS (run 017). The worst
   slews hang on one TIEHIx1 with 142 loads; the resize stage now splits the
   ties, untested on a routed build, and the other slew misses are not read.
 - Hold on extracted parasitics: -46.8 ps at the fast corner on SRAM
