@@ -66,7 +66,7 @@ Sign-off
 --------
 
 ``signoff run signoff/athabasca.toml -j 4`` started at 14:25 and had not
-ended when the session landed, about 75 minutes later, with DRC at 95 of its 134
+ended when the session landed, about 80 minutes later, with DRC at 122 of its 134
 windows. The checks that had ended:
 
 =============  =======  ===================================================
