@@ -35,20 +35,20 @@ Write-combining buffer     2 ``fakeram7_64x256``, 128 beats (64 lines)
 Staging buffer             2 ``fakeram7_64x256``, 128 beats (64 lines)
 Task records               2 ``fakeregfile_128x64`` side by side, 128 x 128 bits
 Macros                     22, 18,022 um2 (18 and 15,213 um2 with three groups)
-Standard cells             about 50,000 and 8,500 um2 with scan (estimate)
-Core outline               about 265.5 x 212.5 um (estimate, section 5.1)
+Standard cells             77,713 and 10,580 um2 synthesized (RTL freeze)
+Outline                    core 275.886 x 220.590 um, die 282.488 x 225.990 um
 Throughput                 one 128-byte task with 8 mesh groups every 5 cycles
 Launch latency             at most 8 cycles for a resident task (section 3.4)
 ========================== ======================================================
 
-The cell count and area are estimates. They are counted again at the first
-synthesis, and the outline of section 5 is derived again from that count.
-The synthesized netlist of run 004 has 77,713 standard cells (10,580 um2) and
-18,877 flops, about 1.55 times the estimate, with ``BANK_GROUPS`` = 4. Three
-bank groups give more cells, not fewer, so four are kept. The count stays
-above the estimate; the design is neither padded nor cut to meet it, and the
-floorplan script sizes the core from the netlist (275.9 x 220.6 um in run
-004).
+The planned size is the synthesized netlist at the RTL freeze (commit
+``c85a819``, the count of run 004): 77,713 standard cells (10,580 um2) and
+18,881 flops with ``BANK_GROUPS`` = 4. The first
+estimate was about 50,000 cells and 13,200 flops. Three bank groups give
+more cells, not fewer, so four are kept. The design is neither padded nor
+cut to meet a count, and the floorplan script sizes the core from the
+netlist (275.9 x 220.6 um). Section 5.1 compares the flops of each unit with
+the first estimate.
 
 2 Units
 =======
@@ -348,19 +348,34 @@ estimated at 8,500 um2, mostly about 13,200 scan flops at 0.36 um2 (4,800 um2)
 and hold buffers on the SRAM inputs (730 um2). The core area is then
 (18,022 + 8,500) / 0.47 = 56,400 um2, which gives a width of
 sqrt(1.25 x 56,400) = 265.5 um and a height of 212.5 um (787 rows of 0.27 um).
-These figures are derived again from the first synthesis.
+This was the first estimate. The floorplan script derives the outline from
+the synthesized netlist instead: 28,602 um2 at 47% gives a core of 275.886 x
+220.590 um. Ten rows of margin (2.7 um) lie north and south of the core, and
+the east and west margins (3.240 and 3.362 um) make the die exactly 1.25 times
+as wide as it is tall (282.488 x 225.990 um, 63,839 um2).
 
-The flop estimate comes from the following groups.
+The following table compares the first estimate of flops with the
+synthesized netlist at the RTL freeze, counted by instance name.
 
-========================= =======
-Group                     Flops
-========================= =======
-chunk buffers (4 x 1 KB)  4,096
-credit FIFOs              5,560
-bank read registers       1,024
-``tex_pipe``              1,152
-allocator, spill, APB     about 1,400
-========================= =======
+================================ ========== ===========
+Group                            Estimate   Synthesized
+================================ ========== ===========
+chunk buffers (``u_store`` ports) 4,096      4,184
+credit FIFOs (``u_expand`` ports) 5,560      5,932
+bank read registers               1,024      1,090
+``tex_pipe``                      1,152      1,152
+allocator, spill, APB             about 1,400 4,376
+launch queue, streams, release    none       2,083
+other                             none       64
+total                             13,232     18,881
+================================ ========== ===========
+
+The spill path's data registers (3,252 flops, among them 768 for AXI write
+data, 512 for the read buffer and 768 for the write-combining and staging
+ports) and the expander's launch queue, per-stream state and release logic
+were left out of the estimate, and account for most of the difference. Of the 58,800
+combinational cells, about 11,700 are inverters that turn the DFFHQNx1 QN
+output into Q, and about 5,600 are buffers from the mapping.
 
 5.2 Regions
 -----------
@@ -507,14 +522,15 @@ recorded in the run records.
 
 The outline that 47% starting utilization gives from the frozen netlist
 (10,580.1 um2 of standard cells and 18,022.0 um2 of macros) is given in the
-following table. The die adds ten rows on each side for the pins.
+following table. The die adds ten rows north and south of the core for the
+pins, and east and west margins that make it 1.25:1.
 
 =============== ================ =================
 Item            Core             Die
 =============== ================ =================
-Width           275.886 um       281.286 um
+Width           275.886 um       282.488 um
 Height          220.590 um       225.990 um
-Area            60,857.7 um2     63,567.8 um2
+Area            60,857.7 um2     63,839.4 um2
 =============== ================ =================
 
 8 Revision B

@@ -78,3 +78,10 @@ max = 5.0
 [[goal]]
 figure = "bench_max_launch_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 47% starting utilization of the frozen netlist, with
+# room for a die of exactly 1.25:1 around the same core
+[[goal]]
+figure = "die_area_um2"
+min = 63200
+max = 63900

@@ -43,10 +43,14 @@ set core_area    [expr {($cell_area + $macro_area) / $utilization}]
 set core_height  [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width   [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
-# Ten rows of margin hold the pins clear of the first rows
+# Ten rows of margin hold the pins clear of the first rows. The die is
+# widened to exactly 1.25:1 with the east and west margins; the west margin
+# stays a whole number of 0.108 um (two sites, three M3 tracks), so that the
+# rows keep their place on the routing grid.
 set margin       [expr {10 * $row_height}]
-set die_width    [expr {$core_width + 2 * $margin}]
 set die_height   [expr {$core_height + 2 * $margin}]
+set die_width    [expr {round($aspect_ratio * $die_height * 4000) / 4000.0}]
+set west_margin  [expr {floor(($die_width - $core_width) / 2 / 0.108) * 0.108}]
 
 utl::report "Standard cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
 utl::report "Core [format %.3f $core_width] x [format %.3f $core_height] um,\
@@ -54,7 +58,7 @@ utl::report "Core [format %.3f $core_width] x [format %.3f $core_height] um,\
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -core_area [list $west_margin $margin [expr {$west_margin + $core_width}] [expr {$margin + $core_height}]] \
   -site      asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -146,9 +150,9 @@ proc port_names {args} {
   return $names
 }
 
-set core_x0 $margin
+set core_x0 $west_margin
 set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
+set core_x1 [expr {$west_margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
 set third   [expr {$core_width / 3}]
 set quarter [expr {$core_height / 4}]

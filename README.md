@@ -80,7 +80,7 @@ command behind each figure.
 | Scan | 23 chains on clk, 1 on pclk | 18,863 scan flops, chains of 815/816 and 106, every scan port buffered; every chain flushes on the final netlist (24 chains, 0 failures) | `scan_shift.sh`, run 024 |
 | Global routing | no overflow | 0 on M2 to M7 | run 019 |
 | Detailed routing | no violation | 0 after eight passes, 3 h 04 min at 14 threads, peak 46.9 GB; sign-off's router check: no marker, no open or short | runs 019 and 024 |
-| IR drop | at most 5% of the supply | 1.93% (13.5 mV) on VDD at the workload's power | run 024, `signoff` |
+| Static IR drop | at most 3% per rail, each SRAM taken as 3 mW when active | VDD 1.93% (13.5 mV), VSS 1.39% (9.7 mV), at the workload's power (153.75 mW) | run 024, `signoff` |
 | SLVT share of cells | at most 35% | 0.37% (339 of 90,668 cells) | `slvt_share.py`, run 024 |
 | Four-state after reset | no unknown control output | pass | `four_state.sh`, run 024 |
 | Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps of the mean | port-register skew 80.2 ps at SS (118 of 13,321 over), 72.2 ps at TT, 64.7 ps at FF; clock-pin slew 80.2 ps at TT on 62 of 18,881 pins | run 024, `signoff` |
