@@ -35,12 +35,14 @@ export FLOW_HOME
 # A stage depends on a sum of its scripts and constraints, which is rewritten
 # only when their content changes. A fresh checkout, whose files all carry
 # new dates, then rebuilds nothing that a kept build folder already holds.
+# A stage's settings from the command line go into its sum as well.
 SUMS          := $(BUILD_DIR)/sums
+PLACE_TIMING_DRIVEN ?= 1
 
 define input_sum
 $$(SUMS)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2) $(if $(3),; echo '$(3)'); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -51,7 +53,7 @@ $(eval $(call input_sum,macro_place,$(FLOW_SCRIPTS)/macro_place.tcl $(STAGE_DEPS
 $(eval $(call input_sum,tapcell,$(FLOW_SCRIPTS)/tapcell.tcl $(STAGE_DEPS)))
 $(eval $(call input_sum,pdn,$(FLOW_SCRIPTS)/pdn.tcl $(STAGE_DEPS)))
 $(eval $(call input_sum,scan_swap,$(FLOW_SCRIPTS)/scan_swap.tcl $(STAGE_DEPS)))
-$(eval $(call input_sum,global_place,$(FLOW_SCRIPTS)/global_place.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,global_place,$(FLOW_SCRIPTS)/global_place.tcl $(TIMED_DEPS),PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)))
 $(eval $(call input_sum,scan_stitch,$(FLOW_SCRIPTS)/scan_stitch.tcl $(STAGE_DEPS)))
 $(eval $(call input_sum,resize,$(FLOW_SCRIPTS)/resize.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,detail_place,$(FLOW_SCRIPTS)/detail_place.tcl $(TIMED_DEPS)))
@@ -122,7 +124,7 @@ $(BUILD_DIR)/3_0_scan_swap.odb: $(BUILD_DIR)/2_floorplan.odb $(SUMS)/scan_swap.s
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_0_scan_swap.log $(FLOW_SCRIPTS)/scan_swap.tcl
 
 $(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/3_0_scan_swap.odb $(SUMS)/global_place.sum
-	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_1_global_place.log $(FLOW_SCRIPTS)/global_place.tcl
+	$(STAGE_ENV) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(OPENROAD) -log $(BUILD_DIR)/logs/3_1_global_place.log $(FLOW_SCRIPTS)/global_place.tcl
 
 $(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_global_place.odb $(SUMS)/scan_stitch.sum
 	mkdir -p $(BUILD_DIR)/reports
@@ -221,14 +223,15 @@ runs/placed.png: $(BUILD_DIR)/3_place.odb
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# CI stops after global placement and scan stitching: each mode's
-# constraints must match and cover every endpoint, the macros and supplies
-# must be legal, and every chain must run from its input to its output.
-ci-flow: $(BUILD_DIR)/3_2_scan_stitch.odb
+# CI stops at the legally placed database: each mode's constraints must
+# match, the macros and supplies must be legal, and every chain must run
+# from its input to its output. scripts/ci.sh builds it in build/ci and
+# places without the timing-driven mode.
+ci-flow: $(BUILD_DIR)/3_place.odb
 	$(STAGE_ENV) SDC_FILE=$(FUNC_SDC)  $(OPENROAD) -log $(BUILD_DIR)/logs/ci_func.log  $(FLOW_SCRIPTS)/ci_check.tcl
 	$(STAGE_ENV) SDC_FILE=$(SHIFT_SDC) $(OPENROAD) -log $(BUILD_DIR)/logs/ci_shift.log $(FLOW_SCRIPTS)/ci_check.tcl
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
-	  --floorplan $(BUILD_DIR)/2_floorplan.odb --placed $(BUILD_DIR)/3_2_scan_stitch.odb --chains
+	  --floorplan $(BUILD_DIR)/2_floorplan.odb --placed $(BUILD_DIR)/3_place.odb --chains
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py \

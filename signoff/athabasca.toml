@@ -6,9 +6,13 @@ include  = "signoff/athabasca.limits.toml"
 design   = "design.json"
 patience = 4
 
+# CI judges its own placed database (-D database=...)
+[vars]
+database = "build/athabasca/6_final.odb"
+
 [files]
 synth = "build/athabasca/1_synth.v"
-odb   = "build/athabasca/6_final.odb"
+odb   = "$database"
 gds   = "build/athabasca/6_final.gds"
 
 # ----------------------------------------------------------------------------

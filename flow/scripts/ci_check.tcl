@@ -1,10 +1,10 @@
 # ============================================================================
-# ci_check.tcl : constraints, macros and supplies after global placement
+# ci_check.tcl : constraints, macros and supplies of the placed design
 # ============================================================================
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
-read_db $build_dir/3_2_scan_stitch.odb
+read_db $build_dir/3_place.odb
 
 set block    [ord::get_db_block]
 set failures 0
@@ -96,16 +96,14 @@ foreach inst [$block getInsts] {
   }
 }
 incr failures $unconnected
-# Cells are not on their rails before legalization, so the grid itself is
-# checked here and each cell's supply pins by their nets above.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+  if {[catch {check_power_grid -net $net} message]} {
     utl::warn FLW 305 "$net: $message"
     incr failures
   }
 }
 
 if {$failures > 0} {
-  utl::error FLW 300 "$failures problems after global placement"
+  utl::error FLW 300 "$failures problems in the placed design"
 }
 utl::report "Constraints, macros and supplies are clean"
