@@ -37,6 +37,9 @@ export FLOW_HOME
 # new dates, then rebuilds nothing that a kept build folder already holds.
 # A stage's settings from the command line go into its sum as well.
 SUMS          := $(BUILD_DIR)/sums
+
+# PLACE_TIMING_DRIVEN=0, as CI runs it, turns off the timing-driven mode of
+# global placement and the setup repair that follows it
 PLACE_TIMING_DRIVEN ?= 1
 
 define input_sum
@@ -55,7 +58,7 @@ $(eval $(call input_sum,pdn,$(FLOW_SCRIPTS)/pdn.tcl $(STAGE_DEPS)))
 $(eval $(call input_sum,scan_swap,$(FLOW_SCRIPTS)/scan_swap.tcl $(STAGE_DEPS)))
 $(eval $(call input_sum,global_place,$(FLOW_SCRIPTS)/global_place.tcl $(TIMED_DEPS),PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)))
 $(eval $(call input_sum,scan_stitch,$(FLOW_SCRIPTS)/scan_stitch.tcl $(STAGE_DEPS)))
-$(eval $(call input_sum,resize,$(FLOW_SCRIPTS)/resize.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,resize,$(FLOW_SCRIPTS)/resize.tcl $(TIMED_DEPS),PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)))
 $(eval $(call input_sum,detail_place,$(FLOW_SCRIPTS)/detail_place.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,cts,$(FLOW_SCRIPTS)/cts.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,global_route,$(FLOW_SCRIPTS)/global_route.tcl $(TIMED_DEPS)))
@@ -131,7 +134,7 @@ $(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_global_place.odb $(SUMS)/scan
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_2_scan_stitch.log $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 $(BUILD_DIR)/3_3_resize.odb: $(BUILD_DIR)/3_2_scan_stitch.odb $(SUMS)/resize.sum
-	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_3_resize.log $(FLOW_SCRIPTS)/resize.tcl
+	$(STAGE_ENV) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(OPENROAD) -log $(BUILD_DIR)/logs/3_3_resize.log $(FLOW_SCRIPTS)/resize.tcl
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_3_resize.odb $(SUMS)/detail_place.sum
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_4_detail_place.log $(FLOW_SCRIPTS)/detail_place.tcl
@@ -225,8 +228,8 @@ runs/placed.png: $(BUILD_DIR)/3_place.odb
 # ----------------------------------------------------------------------------
 # CI stops at the legally placed database: each mode's constraints must
 # match, the macros and supplies must be legal, and every chain must run
-# from its input to its output. scripts/ci.sh builds it in build/ci and
-# places without the timing-driven mode.
+# from its input to its output. scripts/ci.sh builds it in
+# build/ci/athabasca with PLACE_TIMING_DRIVEN=0.
 ci-flow: $(BUILD_DIR)/3_place.odb
 	$(STAGE_ENV) SDC_FILE=$(FUNC_SDC)  $(OPENROAD) -log $(BUILD_DIR)/logs/ci_func.log  $(FLOW_SCRIPTS)/ci_check.tcl
 	$(STAGE_ENV) SDC_FILE=$(SHIFT_SDC) $(OPENROAD) -log $(BUILD_DIR)/logs/ci_shift.log $(FLOW_SCRIPTS)/ci_check.tcl

@@ -29,8 +29,9 @@ step() {
 step model python3 -m pytest -q model
 
 # CI builds in a folder of its own, so that the release build keeps its
-# databases
-flow_build=build/ci/athabasca
+# databases, and places without timing
+flow=(BUILD_DIR=build/ci/athabasca PLACE_TIMING_DRIVEN=0)
+placed=build/ci/athabasca/3_place.odb
 mkdir -p build/signoff
 
 # Coverage and mutants run beside the flow, which has 8 threads
@@ -38,18 +39,23 @@ signoff run signoff/athabasca.toml --only lock,design,coverage,mutants \
   --out build/signoff/ci-function -j 6 > build/signoff/ci-function.log 2>&1 &
 function_job=$!
 
-# Flow to the legally placed database, without the timing-driven mode,
-# with its own checks
-step flow make ci-flow BUILD_DIR=$flow_build PLACE_TIMING_DRIVEN=0
+step flow make place "${flow[@]}"
 
-# The goals need the bench's figures and the die area from the same run
-signoff run signoff/athabasca.toml --only bench,placement,goals -D database=$flow_build/3_place.odb \
+# The goals need the bench's figures and the die area from the same run.
+# Both runs on the placed database go beside the flow's own checks.
+signoff run signoff/athabasca.toml --only bench,placement,goals -D database=$placed \
   --out build/signoff/ci-goals -j 6 > build/signoff/ci-goals.log 2>&1 &
 goals_job=$!
+signoff run signoff/athabasca.toml --early $placed \
+  --out build/signoff/ci-early -j 8 > build/signoff/ci-early.log 2>&1 &
+early_job=$!
 
-# Constraints and taps of both modes on the placed database
-step signoff-early signoff run signoff/athabasca.toml --early $flow_build/3_place.odb \
-  --out build/signoff/ci-early -j 8
+# Constraints, macros, supplies, floorplan and scan chains
+step flow-checks make ci-flow "${flow[@]}"
+
+# Constraints and taps of both modes
+step signoff-early wait "$early_job"
+cat build/signoff/ci-early.log
 
 step signoff-goals wait "$goals_job"
 cat build/signoff/ci-goals.log

@@ -96,8 +96,11 @@ foreach inst [$block getInsts] {
   }
 }
 incr failures $unconnected
+# The grid is checked alone, and each cell's supply pins by their nets
+# above. check_power_grid over every placed cell takes more than three
+# minutes a mode, and sign-off's grid check does that on the final design.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     utl::warn FLW 305 "$net: $message"
     incr failures
   }
