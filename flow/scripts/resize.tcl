@@ -23,7 +23,8 @@ report_worst_slack -max
 
 # Setup repair from placement estimates; hold waits for the clock tree.
 # CI places without timing (PLACE_TIMING_DRIVEN=0) and skips it, since it
-# judges no slack and the repair takes minutes after such a placement.
+# judges no slack and the repair takes about five minutes after such a
+# placement.
 if {![info exists ::env(PLACE_TIMING_DRIVEN)] || $::env(PLACE_TIMING_DRIVEN)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
   report_worst_slack -max

@@ -146,3 +146,30 @@ costs about as much as the detailed route (run 025).
 when the content of its scripts and constraints changes, not their dates.
 `make signoff` renews runs/signoff.csv (`signoff run --record`), which a
 release build commits; `SIGNOFF_ARGS=` runs it without recording.
+
+## CI
+
+`make ci` runs on every landing (`.ci/run`, then `scripts/ci.sh`) and took
+17 min 39 s from a fresh build folder on a 15-core machine that other jobs
+shared. It builds in build/ci/athabasca, so a local run leaves the release
+build in build/athabasca as it is. It places with `PLACE_TIMING_DRIVEN=0`,
+which turns off the timing-driven mode of global placement and the setup
+repair of the resize stage. CI judges no slack, and the timing-driven mode
+alone had taken 19 minutes of global placement. The following table gives
+the steps and their times in that run.
+
+| Step | Checks | Time |
+|---|---|---|
+| `model` | the reference model's tests | 2 s |
+| `flow` | `make place`: synthesis to the legally placed database, 3_place.odb (global placement 3 min 30 s, resize 2 min) | 12 min 48 s |
+| `flow-checks` | `make ci-flow`: the constraints of both modes match, the macros and supplies are legal, the floorplan and pin targets hold, and every scan chain runs from its input to its output | 1 min 22 s |
+| `signoff-function` | `signoff run --only lock,design,coverage,mutants -j 6`, beside the flow | 12 min 25 s |
+| `signoff-goals` | `--only bench,placement,goals -j 6` on CI's placed database: cycles per task, launch latency and die area | 2 min 20 s |
+| `signoff-early` | `--early -j 8` on the same database: constraints and taps in both modes | 4 min 41 s |
+
+The goals and early runs start when the flow ends, beside the flow's own
+checks. A goal is judged only in a run that measures its figure, so the
+bench and the placement check run with the goals, and
+`-D database=build/ci/athabasca/3_place.odb` points the placement check at
+CI's database instead of the final one. Each run writes to its own folder
+under build/signoff, since a run empties its folder first.
