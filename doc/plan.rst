@@ -536,10 +536,21 @@ Area            60,857.7 um2     63,839.4 um2
 8 Revision B
 ============
 
-Revision B starts from the routed revision A database. At most 4% of instances
-are resized, added or moved in each round, which sizes cells, swaps threshold
-voltage within the SLVT limit and adds buffers. Each round is proven equivalent
-to the frozen netlist and signed off at 1136 ps. Its sign-off configuration
-includes the revision A limits, whose 1.176 ns is only the longest period
-allowed, adds a goal of ``period_ns`` at most 1.136 and a frozen table, and
-checks static drop at 880 MHz.
+Revision B starts from the routed revision A database. Each round sizes cells,
+swaps threshold voltage within the SLVT limit and adds buffers. At most 4% of
+instances are resized, added or moved over all rounds together, against the
+frozen database. The instances counted are the cells of the frozen database
+that carry signals (logic, flops, clock buffers, ties and hold buffers), and
+taps, fill, decaps and macros are not counted. Each round is proven equivalent
+to the frozen netlist and signed off at 1136 ps.
+
+The constraints of revision B are those of revision A with the core period
+set to 1136 ps, so every port budget and crossing bound is its share of
+1136 ps. Its sign-off configuration, ``athabasca-880``, includes the revision
+A limits, whose 1.176 ns is only the longest period allowed, and adds goals of
+``period_ns`` at most 1.136 and of at most 4% of instances touched. A frozen
+table holds the ports, pins, outline, logic, clock tree, macro places and the
+supply straps on M8 and M9 to the frozen database. The supply wires on M1 to
+M7 share their layers with signal routing, which the table cannot hold apart,
+so the ECO adds no supply wire and the grid and IR drop checks judge them.
+Static drop is checked on the testbench workload run at 1136 ps.
