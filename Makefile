@@ -61,6 +61,7 @@ $(eval $(call input_sum,scan_stitch,$(FLOW_SCRIPTS)/scan_stitch.tcl $(STAGE_DEPS
 $(eval $(call input_sum,resize,$(FLOW_SCRIPTS)/resize.tcl $(TIMED_DEPS),PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)))
 $(eval $(call input_sum,detail_place,$(FLOW_SCRIPTS)/detail_place.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,cts,$(FLOW_SCRIPTS)/cts.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,shift_repair,$(FLOW_SCRIPTS)/shift_repair.tcl $(STAGE_DEPS) $(SHIFT_SDC)))
 $(eval $(call input_sum,global_route,$(FLOW_SCRIPTS)/global_route.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_eco.tcl $(TIMED_DEPS)))
@@ -151,8 +152,12 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(SUMS)/cts.sum
-	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log $(FLOW_SCRIPTS)/cts.tcl
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_place.odb $(SUMS)/cts.sum
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/4_1_cts.log $(FLOW_SCRIPTS)/cts.tcl
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts.odb $(SUMS)/shift_repair.sum
+	$(ROUTE_ENV) SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) -log $(BUILD_DIR)/logs/4_2_shift_repair.log \
+	  $(FLOW_SCRIPTS)/shift_repair.tcl
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(SUMS)/global_route.sum
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log $(FLOW_SCRIPTS)/global_route.tcl

@@ -4,6 +4,9 @@
 # Plan:
 #   - Clock wires are estimated with M5's resistance and capacitance, the
 #     layer the trees are routed on, in place of the platform's mean figure.
+#   - Each clock gate is copied among its registers, so that every gated
+#     branch is a gate driving a local group, and the copies are sinks of
+#     the tree like the registers' leaf buffers.
 #   - The SRAM clock pins are taken off clk before the tree is built, so
 #     that the builder does not give the macros a tree of their own, and are
 #     hung on the register tree afterwards: each SRAM gets a buffer beside
@@ -50,15 +53,103 @@ foreach inst [$block getInsts] {
 utl::report "Took [llength $sram_pins] SRAM clock pins off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gates among their registers
+# ----------------------------------------------------------------------------
+# A payload slot's 256 registers share their rows with the three other slots
+# of the port, so one gate's branch spanned 50 x 80 um and its leaves lay up
+# to 90 um from their parent (run 024). Each gate's registers are now halved
+# along the longer side of their box until a group holds at most
+# gate_group_size, and every group gets its own copy of the gate at its
+# centre, in LVT, and drives its group with no tree below it. A copy has the
+# gate's enable and scan enable, so the gated function is unchanged.
+set gate_master     [$db findMaster ICGx3_ASAP7_75t_L]
+set gate_group_size 20
+
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_sinks [lrange $sorted $half end] $size]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set index 0
+  foreach group [split_sinks $sinks $gate_group_size] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      $gate swapMaster $gate_master
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+      set net  [odb::dbNet_create $block "[$gated getName]_copy$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+utl::report "[llength $gates] clock gates, $copies copies added"
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
+# LVT buffers: RVT ones clocked the registers 425 to 588 ps after the port
+# at SS (run 024). The gates and their copies are clustered like registers.
+set_cts_config -skip_nets [get_nets -of_objects [get_pins */GCLK]]
 clock_tree_synthesis \
-  -root_buf                     BUFx12_ASAP7_75t_R \
-  -buf_list                     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf                      BUFx16f_ASAP7_75t_L \
+  -buf_list                      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size         20 \
-  -sink_clustering_max_diameter 50 \
-  -apply_ndr                    root_only \
+  -sink_clustering_size          30 \
+  -sink_clustering_max_diameter  40 \
+  -macro_clustering_size         12 \
+  -macro_clustering_max_diameter 40 \
+  -apply_ndr                     root_only \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -134,7 +225,7 @@ utl::report "[llength $leaves] leaf buffers in the trees"
 
 # The SRAM clock pin loads 25 fF: a BUFx4 took 92 ps to drive it, and the
 # SRAMs were clocked 85 ps after their neighbours' flops (run 016).
-set sram_buffer [$db findMaster BUFx12_ASAP7_75t_R]
+set sram_buffer [$db findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach entry $sram_pins {
   lassign $entry iterm root_name
@@ -190,108 +281,76 @@ if {$open_clocks > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Gated branches and SRAMs against the register tree
+# Gate copies against the free tree
 # ----------------------------------------------------------------------------
-# The builder reaches the clock gates through a tree of their own and hangs
-# each gate's registers below it, and its latency balancing pads the gates'
-# tree with delay buffers. In run 016 the payload store's gated registers
-# were clocked up to 100 ps after the free-tree registers that feed them,
-# which left 6,382 hold misses and 6,691 hold buffers. A gate, or an SRAM's
-# own buffer, whose sinks are late by more than the tolerance is moved up to
-# the input net of the buffer that drives it, one level a round; a buffer
-# left with no load goes.
+# A copy's registers arrive early or late with the copy's load and its place
+# on the gates' tree: 320 to 440 ps at SS against a free-tree mean of 392 ps
+# in run 029's first tree. Each round sizes every copy that is off by more
+# than the tolerance one step along the ladder, down when its registers are
+# early and up when they are late.
+set gate_ladder    {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+                    ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_tolerance 10.0
 set_propagated_clock [all_clocks]
-proc clock_latency_ps {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set path   [sta::vertex_worst_arrival_path_rf $vertex rise max]
+
+proc clock_arrival_ps {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL" || $path eq ""} {
     utl::error FLW 606 "no clock arrives at [get_full_name $pin]"
   }
   return [expr {[$path arrival] * 1e12}]
 }
 
-# The clock gate or SRAM buffer above a clock pin, or "" on the free tree
-proc branch_head {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match ICG* [[$driver getMaster] getName]] ||
-        [string match clkbuf_sram_* [$driver getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-proc head_input {head} {
-  if {[string match ICG* [[$head getMaster] getName]]} {
-    return [$head findITerm CLK]
-  }
-  return [$head findITerm A]
-}
-
-set tolerance 25.0
-for {set round 1} {$round <= 4} {incr round} {
+set tried [dict create]
+for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set free {}
-  set branches [dict create]
-  foreach pin [all_registers -clock clk -clock_pins] {
+  set gated [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-    set head [branch_head $iterm]
-    if {$head eq ""} {
-      lappend free [clock_latency_ps $pin]
-    } else {
-      dict lappend branches [$head getName] [clock_latency_ps $pin]
-    }
-  }
-  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-  set moved 0
-  dict for {name values} $branches {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set late [expr {$mean - $free_mean}]
-    if {$late <= $tolerance} continue
-    set head  [$block findInst $name]
-    set input [head_input $head]
-    set net   [$input getNet]
+    set inst  [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
     set driver ""
-    foreach other [$net getITerms] {
+    foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set upper [[$driver findITerm A] getNet]
-    if {[llength [$upper getBTerms]] > 0} continue
-    $input disconnect
-    $input connect $upper
-    incr moved
-    utl::report [format "Round %d: %s, %d sinks %.1f ps after the free tree, onto %s" \
-      $round $name [llength $values] $late [$upper getName]]
-    set loads 0
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      utl::report "  [$driver getName] has no load left and goes"
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      dict lappend gated [$driver getName] [clock_arrival_ps $pin]
+    } else {
+      lappend free [clock_arrival_ps $pin]
     }
   }
-  utl::report [format "Round %d: free-tree mean %.1f ps, %d branches moved up" $round $free_mean $moved]
-  if {$moved == 0} break
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set resized 0
+  set worst 0.0
+  dict for {name values} $gated {
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $free_mean}]
+    set worst  [expr {max($worst, abs($offset))}]
+    set gate   [$block findInst $name]
+    set index  [lsearch -exact $gate_ladder [[$gate getMaster] getName]]
+    dict set tried $name $index $offset
+    if {abs($offset) <= $gate_tolerance || $index < 0} continue
+    set next [expr {min(max($index + ($offset > 0 ? 1 : -1), 0), [llength $gate_ladder] - 1)}]
+    # A step back to a size already timed ends the gate's search at the
+    # better of the two
+    if {[dict exists $tried $name $next]} {
+      if {abs([dict get $tried $name $next]) < abs($offset)} {
+        $gate swapMaster [$db findMaster [lindex $gate_ladder $next]]
+        incr resized
+      }
+      dict set tried $name $index 1e9
+      continue
+    }
+    if {$next == $index} continue
+    $gate swapMaster [$db findMaster [lindex $gate_ladder $next]]
+    incr resized
+  }
+  utl::report [format "Gate round %d: free-tree mean %.1f ps, worst gate %.1f ps off, %d gates resized" \
+    $round $free_mean $worst $resized]
+  if {$resized == 0} break
 }
 
 # ----------------------------------------------------------------------------
@@ -321,7 +380,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_db $build_dir/4_cts.odb
+write_db $build_dir/4_1_cts.odb
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

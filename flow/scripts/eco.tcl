@@ -22,8 +22,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The global-route stage's reserves. Without them the incremental route saw
 # full layers under the routed wires and stopped with congestion (GRT-0116).
 set_global_routing_layer_adjustment M2-M7 0.10
-set_global_routing_layer_adjustment M2    0.40
-set_global_routing_layer_adjustment M3    0.25
+set_global_routing_layer_adjustment M2    0.55
+set_global_routing_layer_adjustment M3    0.40
 
 # Pass-through by default
 # The router's ECO pass walks the whole die however few nets lost their

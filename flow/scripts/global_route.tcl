@@ -15,15 +15,19 @@ unset_dont_use $hold_cells
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
+set start [clock seconds]
 
 # Routing resources
 # Overflow came only on the horizontal M4 and M6, at the SRAM pin edges and
 # over the macro columns, while they were a third used. The upper layers
-# keep a tenth in reserve, M2 and M3 more for pin access.
+# keep a tenth in reserve, M2 and M3 more for pin access. Of the 35,539
+# violations after the detailed router's first pass in run 019, 57% lay on
+# M2 (13,200 of them end-of-line keep-outs) and 19% on M3, while M7 carried
+# 6% of its capacity, so M2 and M3 give up more of their tracks.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.10
-set_global_routing_layer_adjustment M2    0.40
-set_global_routing_layer_adjustment M3    0.25
+set_global_routing_layer_adjustment M2    0.55
+set_global_routing_layer_adjustment M3    0.40
 
 pin_access
 global_route \
@@ -35,28 +39,63 @@ global_route \
 # diode, so check_antennas has nothing to judge. Sign-off checks antennas on
 # the final layout.
 check_placement -verbose
+utl::report "Global route done after [expr {[clock seconds] - $start}] s"
 
-# Repair on global-route parasitics
-# Long routes left slews of several nanoseconds on a few nets (the reset
-# synchronizers among them), which placement estimates had missed. The
-# constraints are read again once parasitics exist, because the port
-# budgets are measured from the mean clock arrival at that moment: read
-# before, the clock wires count for nothing and the mean comes out 60 ps or
-# more early.
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+# Each round repairs on global-route parasitics, legalizes and routes the
+# changed nets again, then reads the stage's own estimates once more. In
+# run 019 a single repair ahead of the incremental route left one hold buffer
+# that legalization had moved driving 28 fF, which cost 176 ps of setup at
+# sign-off. The rounds stop once the estimates show every slew and
+# capacitance within 90% of its limit, no fanout miss, setup at least +20 ps
+# at SS and no hold miss at SS or FF. The flow's constraints leave scan_en
+# free, so the shift paths are held here at the functional clock; the shift
+# mode's own removal check on presetn is repaired after the tree, in a
+# session of its own.
+#
+# The constraints are read again once parasitics exist, because the port
+# budgets are measured from the mean clock arrival at that moment.
+proc stage_figures {} {
+  return [dict create \
+    setup      [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    hold       [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    slew       [sta::max_slew_violation_count] \
+    cap        [sta::max_capacitance_violation_count] \
+    fanout     [sta::max_fanout_violation_count] \
+    slew_ratio [sta::max_slew_check_slack_limit] \
+    cap_ratio  [sta::max_capacitance_check_slack_limit]]
+}
+
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
-report_worst_slack -max
-report_worst_slack -min
-repair_design
-repair_timing -setup -setup_margin 0  -repair_tns 100
-repair_timing -hold  -hold_margin  10 -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+utl::report "Before repair: [stage_figures]"
+
+for {set round 1} {$round <= 3} {incr round} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  repair_timing -hold  -hold_margin  15 -max_buffer_percent 10
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
+  estimate_parasitics -global_routing
+  read_sdc $::env(SDC_FILE)
+  set figures [stage_figures]
+  utl::report "Round $round after [expr {[clock seconds] - $start}] s: $figures"
+  if {[dict get $figures setup] >= 20.0 && [dict get $figures hold] >= 0.0 &&
+      [dict get $figures slew] == 0 && [dict get $figures cap] == 0 &&
+      [dict get $figures fanout] == 0 &&
+      [dict get $figures slew_ratio] >= 0.1 && [dict get $figures cap_ratio] >= 0.1} {
+    break
+  }
+}
+
 write_guides $build_dir/5_1_route.guide
 write_db $build_dir/5_1_grt.odb
 
-estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -64,3 +103,4 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
   -fields {slew cap fanout} -digits 1 > $report_dir/5_1_setup.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/5_1_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_1_electrical.txt

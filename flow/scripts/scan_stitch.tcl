@@ -171,8 +171,11 @@ close $listing
 # buffer_ports ran before the chains existed, when the scan inputs were
 # unread and the scan outputs tied, so the chains' ports met the flops
 # directly; six of them were still unbuffered on the routed design (run 017).
-# Each scan input gets a buffer beside its pin, and each scan output one
-# beside the last flop of its chain, whose QN also feeds logic.
+# Each scan input and each scan output gets a buffer beside its pin. Placed
+# beside the last flop of its chain, a scan output's buffer drove the whole
+# wire to the north edge, up to 450 um, which the resizer does not buffer on
+# a port's net (scan_out[6]: 1430 ps of slew and -84 ps of setup after the
+# tree in run 029). At the pin, the long wire is on the flop's own net.
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set core [$block getCoreArea]
 proc place_in_core {inst x y} {
@@ -215,8 +218,8 @@ for {set chain 0} {$chain < 24} {incr chain} {
   [$buffer findITerm A] connect $flop_net
   [$buffer findITerm Y] connect $buffered
   $out_bterm connect $buffered
-  lassign [$driver getLocation] x y
-  place_in_core $buffer $x $y
+  set box [$out_bterm getBBox]
+  place_in_core $buffer [$box xMin] [$box yMin]
 }
 utl::report "Port buffers on 24 scan inputs and 24 scan outputs"
 global_connect
