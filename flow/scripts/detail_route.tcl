@@ -14,12 +14,14 @@ source $platform_dir/setRC.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# A report after every pass gives the places of the first pass's
+# violations, which set the time of the passes after it
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_args [list \
   -output_drc           $report_dir/5_2_route_drc.rpt \
   -droute_end_iter      64 \
   -or_seed              1 \
-  -drc_report_iter_step 10 \
+  -drc_report_iter_step 1 \
   -verbose              1]
 detailed_route {*}$route_args
 

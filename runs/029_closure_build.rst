@@ -1,0 +1,78 @@
+Run 029: revision A built again with the new tree, shift repair and repair rounds
+===============================================================================
+
+The working build folder (build/athabasca, kept under /var/cache) was built
+again from the floorplan at 8 threads, detailed routing at 14, with the
+changes of this round:
+
+- the die widened to exactly 1.25:1 (282.488 x 225.990 um) around the same
+  core, which starts the build again from the floorplan;
+- scan output buffers beside their pins;
+- the clock tree of run 027 (LVT, gate copies) with the copies then sized
+  against the free tree;
+- a shift-mode hold and removal repair in a session of its own;
+- repair rounds in the global-route stage, and more of M2 and M3 held back
+  from global routing.
+
+Excerpts are in ``runs/029_excerpts``.
+
+Placement and tree
+------------------
+
+Placement took 28 minutes (global placement 21). check_floorplan passes:
+core 275.89 x 220.59 um at 47.00%, die 282.49 x 225.99 um.
+
+The first tree stage read setup -84.1 ps at SS after repair, on three
+scan outputs: the buffer that the scan-stitch stage put beside a chain's
+last flop drove the whole wire to the north edge (up to 450 um, 1430 ps of
+slew), and the resizer does not buffer a port's net. With the buffers
+beside their pins, the tree stage ends at setup +0.9 ps. The gate copies
+then reached their registers 320.3 to 440.3 ps after the port against a
+free-tree mean of 391.8 ps (excerpt ``clock_4_1_cts_before_gate_sizing``).
+
+Sizing the copies along an ICG ladder (RVT x1, LVT x1 to x5) in rounds,
+one step a round and back to the better size where a step overshoots, took
+the worst copy from 74.4 to 22.0 ps off the free-tree mean in four rounds:
+
+=========================  ==============  ===============
+Tree stage, SS, ps         Run 019         Run 029
+=========================  ==============  ===============
+clk registers              472.3..588.0    366.3..429.4
+clk registers, mean        543.7           392.3
+input-port registers       488.4..574.2    372.3..429.4
+output-port registers      472.3..588.0    366.3..420.8
+SRAM clock pins            535.6..565.5    376.1..415.6
+pclk registers             157.3..164.2    119.3..122.6
+hold buffers of the stage  2,709           4,844
+setup / hold after repair  +1.4 / +8.9     +2.9 / +9.7
+=========================  ==============  ===============
+
+The port registers lie within 38 ps of their mean at SS on placement
+estimates (aimed at: 45 ps at each corner; TT and FF were not read at this
+stage). The mean insertion delay, 392 ps, is above the 300 ps aimed at.
+
+The tree stage places 2,135 more hold buffers than run 019's. Counted by
+the pin they drive, the increase is on scan inputs (1,797 against 778) in
+the payload slots and credit FIFOs: consecutive flops of a chain now sit
+under different gate copies, whose arrivals differ by up to the copies'
+remaining spread.
+
+Shift mode
+----------
+
+Before repair the shift mode read -15.6 ps of removal at SS from rst_n to
+the two stages of u_clk_reset (test_mode bypasses the synchronizer). A
+first attempt with a 25 ps margin found 4,186 endpoints (the scan paths
+that the tree stage had held to 15 ps) and stopped at the buffer limit
+(RSZ-0060); with a 10 ps margin the stage found 5 endpoints, placed 3
+buffers, and ended at +12.0 ps.
+
+Global route
+------------
+
+The first global route had no overflow: usage 41.1% on M2, 44.7% on M3,
+29.5% on M4, 28.9% on M5, 39.2% on M6 and 8.6% on M7, of the capacity
+left after the adjustments, 1,510,123 um of wire, in 7 min 12 s after
+18 minutes of the stage. The stage then crashed (signal 11) in OpenSTA's
+fanout count, which its figures had called; fanout is now left to
+repair_design and the stage was started again.
