@@ -75,4 +75,46 @@ The first global route had no overflow: usage 41.1% on M2, 44.7% on M3,
 left after the adjustments, 1,510,123 um of wire, in 7 min 12 s after
 18 minutes of the stage. The stage then crashed (signal 11) in OpenSTA's
 fanout count, which its figures had called; fanout is now left to
-repair_design and the stage was started again.
+repair_design and the stage was started again. The second start gave the
+same route (excerpt ``global_route_congestion``).
+
+Repair rounds
+-------------
+
+On the global route's estimates, before repair, the stage read setup
+-97.4 ps, hold -92.5 ps, 531 slew misses and 1 capacitance miss. Three
+rounds of repair, legalization and incremental route followed (excerpts
+``global_route_rounds`` and ``global_route_repairs``):
+
+=====  ============================  ==================  ==================
+Round  Repairs                       Estimates after it  Minutes (cumulated)
+=====  ============================  ==================  ==================
+1      1,102 slew buffers, 8 setup   setup -119.6,       54
+       buffers and 88 resizes, 189   hold +0.5, 85 slew
+       hold buffers                  misses, 1 cap miss
+2      70 slew buffers, 15 resizes,  setup +0.6, hold    60
+       7 hold buffers                +4.2, 18 slew
+3      3 slew buffers, 5 resizes,    setup +1.0, hold    66
+       10 hold buffers               +9.5, 16 slew
+=====  ============================  ==================  ==================
+
+The rounds did what the single repair of run 019 could not: the setup
+lost in the first incremental route (-119.6 ps) was won back in the next
+round, and hold is met on the stage's own estimates. They did not reach
+their aim of +20 ps of setup and no slew miss. Each repair ends at +20.2 ps
+on the estimates it works on, and each incremental route then takes about
+19 ps of it away. Sixteen pins stay over the 320 ps slew limit (worst 392
+ps, excerpt ``global_route_electrical``) that repair_design, with a 20%
+margin on the same estimates, does not count as misses; why the two counts
+differ was not found. The worst setup path (+1.0 ps) is an input,
+``task1_data[27]``, through two HB4xp67 hold buffers (347 ps) to a
+write-combining register clocked 50 ps before the mean.
+
+Not done in this session
+------------------------
+
+The detailed route of this database was not started: at the stage's end
+(10:12) it would have needed about three hours, beyond the session's
+window, and an incremental-route trial on run 019's database used the
+memory instead (run 030). The next build starts from this global-routed
+database (5_1_grt.odb and its guides are kept in the build folder).

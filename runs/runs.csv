@@ -25,3 +25,7 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 024,release_signoff,sign-off (SIGNOFF OPEN),-168.0,-512.6,-15.6,0,0,31754
 025,eco_own_extraction,ECO detailed route (stopped at 30% of its first pass),10.2,,3.0,,6177,
 026,grt_clock_eco,global route with repairs (stopped by EST-0104),-65.7,,-18.1,0,,
+027,clock_tree_design,clock trees (trial C on run 019's placement; tree only),,,,,,
+028,route_memory,detailed route at 7 threads (stopped at 20% of its first pass),,,,,,
+029,closure_build,global route (three repair rounds),1.0,0.0,9.5,0,,
+030,eco_route_trial,ECO detailed route in a session of its own (stopped at 20% of its first pass),,,,,,
