@@ -21,48 +21,42 @@ in [doc/integration.rst](doc/integration.rst).
 
 Revision A is **not signed off**. Its RTL is frozen at commit `c85a819`
 (specification, section 7.1). The flow runs at full size from the RTL
-through scan insertion, the clock trees, global and detailed routing, a
-scripted ECO stage, fill and the GDS, and `make signoff` follows it with the
-whole `signoff` run and the project's own checks.
+through scan insertion, the clock trees, global and detailed routing, an
+ECO stage, fill and the GDS, and `make signoff` follows it with the whole
+`signoff` run and the project's own checks.
 
-The release build is a clean clone built with `make signoff` (run 019) and
-restarted from the ECO stage at commit `84b76dd` (run 024), where the ECO
-stage passes the routed database on unchanged; its final database is the
-one of run 019, built again. The commits after `84b76dd` change only the
-ECO stage's `ECO_REROUTE=1` path, the pending list, the records and the
-documents. Run 024's whole `signoff` run ended
-(SIGNOFF OPEN, 7,893 s at `-j 12`) and recorded runs/signoff.csv: 24
-checks passed, among them DRC (no violation), LVS, routing (no router
-marker, open or short), IR drop (1.93%), equivalence, gate-level
-simulation, crossings, power, coverage (99.0% of lines, 98.9% of
-branches), mutants, goals, sdc, constrained and exceptions; slack,
-electrical and clocks are open. Lock (which CI runs), frozen, antenna,
-rebuilt, levels, faults and record had nothing to judge there (record:
-the figures were written, not compared).
-Every open item is in [signoff/pending](signoff/pending). Revision B has
-not been started.
+The last whole sign-off run is run 024, on the release build of run 019
+(a clean clone at commit `84b76dd`): SIGNOFF OPEN after 7,893 s at `-j 12`,
+with 24 checks passed, among them DRC, LVS, routing, IR drop, equivalence,
+gate-level simulation, crossings, power, coverage, mutants and goals, and
+slack, electrical and clocks open. The table below gives its figures. Every
+open item is in [signoff/pending](signoff/pending).
 
-Repairs aimed at the slack, slew and clock misses exist but are not in
-the release build, and none of them has been routed or signed off. On run 019's routed database they take about
-25 minutes (runs 022 and 023): clock buffers sized until the clk registers
-arrive within 42 ps of their mean (463.8 to 540.8 ps, from 425.1 to
-587.8) with at most 67.9 ps of slew at SS (from 95.8), a slew and
-capacitance margin of 10%, setup repaired to +10.2 ps and hold to +3.0 ps
-on the repair's own estimates before routing, and a delay cell for presetn's removal check in shift
-mode. What stops them is the routing of an ECO on the routed database:
+The flow has since been changed at the causes of those misses, and the
+changed flow has been built to global routing (run 029, in the working
+build folder, from commit `094b917` with the fixes of `ddf5b65`); it has
+not been routed or signed off:
 
-- Run 023: the ECO's router counted 2,260,647 violations at 60% of its
-  first pass, because `extract_parasitics`, run in the same session before
-  the repair, had dropped the router's 155,503 patches. The extraction now
-  runs in a session of its own (`flow/scripts/extract.tcl`).
-- Run 025: with that change the first pass read 6,177 violations at 30%
-  (the full route: 8,644), but it rips up and routes the whole die again at
-  the full route's pace and memory: an ECO round costs about three hours.
+- The die is exactly 1.25:1 (282.488 x 225.990 um) around the same core.
+- Clock trees in LVT, with each of the 36 clock gates copied among its
+  registers (540 copies, at most 20 registers each) and the copies sized
+  against the free tree (run 027). At the tree stage, on placement
+  estimates at SS, the clk registers are clocked 366.3 to 429.4 ps after
+  the port (mean 392.3), against 472.3 to 588.0 ps (mean 543.7) in run 019.
+- Scan output buffers beside their pins, and a shift-mode session after
+  the tree that repairs the removal checks that only test mode shows
+  (-15.6 ps to +12.0 ps).
+- Repair rounds in the global-route stage, each followed by legalization
+  and an incremental route: setup +1.0 ps and hold +9.5 ps on the stage's
+  own estimates after three rounds, 16 pins over the slew limit, no
+  overflow (run 029; run 019's single repair ended at -175.7 ps).
 
-The ECO stage therefore passes the routed database on unless
-`ECO_REROUTE=1`, and the next step is to make the same repairs in the
-global-route stage, before the one detailed route (run 026 tried that: as written, the clock sizing does not carry over
-to global-route estimates).
+An ECO routed in a stage of its own costs a full detailed route, because
+the router started in a new session routes every net again (runs 025 and
+030); the ECO stage passes the routed database on unless `ECO_REROUTE=1`.
+Revision B's constraints and sign-off configuration (`athabasca-880`,
+1136 ps) are written and pass `signoff validate` and the early run; its
+ECO rounds are not.
 
 The table gives the targets against the measured results, with the run or
 command behind each figure.
@@ -71,12 +65,12 @@ command behind each figure.
 |---|---|---|---|
 | Core clock, revision A | 1176 ps at SS, 0.63 V, 100 C | functional setup -168.0 ps on 12 endpoints, all behind one HB4xp67 hold buffer on `task2_data[53]` that drives 28 fF; output setup -19.3 ps on 9 outputs; no shift-mode setup miss | run 024, `signoff` |
 | Hold | no negative slack at either corner | -6.6 ps at SS, -4.0 ps at TT (1 endpoint), -15.6 ps at FF (26 endpoints); shift removal -17.8 ps from `presetn` (4 endpoints) | run 024, `signoff` |
-| Core clock, revision B | 1136 ps | not started | |
+| Core clock, revision B | 1136 ps | constraints and `athabasca-880` configuration written (`signoff validate` and early run pass); ECO rounds not started | |
 | Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 | `signoff`, run 024 |
 | Launch latency, resident task | at most 8 cycles | 6 | `signoff`, run 024 |
-| Standard cells | about 50,000 (ceiling 100,000) | 77,713 synthesized; 90,668 in the final database besides fillers, 9,471 tap cells and the macros, 4,929 of them hold buffers | run 019 |
+| Standard cells | planned 77,713 (first estimate about 50,000), ceiling 100,000 | 77,713 synthesized; 90,668 in the final database besides fillers, 9,471 tap cells and the macros, 4,929 of them hold buffers | run 019 |
 | Macros | 22 | 22 | run 024, `signoff` |
-| Outline | 1.25:1 at 47% starting utilization | core 275.886 x 220.590 um, die 281.286 x 225.990 um, 47.00% | `check_floorplan.py`, run 024 |
+| Outline | 1.25:1 at 47% starting utilization | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1) from run 029 on, 281.286 x 225.990 um in runs 019 and 024 | `check_floorplan.py`, runs 024 and 029 |
 | Scan | 23 chains on clk, 1 on pclk | 18,863 scan flops, chains of 815/816 and 106, every scan port buffered; every chain flushes on the final netlist (24 chains, 0 failures) | `scan_shift.sh`, run 024 |
 | Global routing | no overflow | 0 on M2 to M7 | run 019 |
 | Detailed routing | no violation | 0 after eight passes, 3 h 04 min at 14 threads, peak 46.9 GB; sign-off's router check: no marker, no open or short | runs 019 and 024 |
@@ -89,30 +83,36 @@ command behind each figure.
 ## Open
 
 - Sign-off of revision A: slack, electrical and clocks (above and in
-  signoff/pending). Their repairs are written and measured before routing
-  (runs 022, 023), but not in a routed, signed-off database.
-- A routed ECO costs a whole detailed route (run 025), so the repairs have
-  to move before it. Run 026 moved them into the global-route stage:
-  on its estimates the sizing left 59 leaves early, and `insert_buffer`
-  stopped with EST-0104; that trial was not committed.
-- The global-route stage repairs before its incremental route and does not
-  look again: in run 019 one HB4xp67 hold buffer that legalization left
-  driving 26.9 fF cost 175.7 ps of setup on its estimates.
-- The clock ECO's moved leaves are timed with their old wire's delay until
-  the ECO's routing; how close that stand-in comes was never measured on a
-  routed database.
-- The standard-cell count, 90,668 besides fillers and taps in run 019
-  (97,412 in run 017 by the SLVT script's count), is below the ceiling of
-  100,000, with 4,929 hold buffers.
-- Detailed routing took 2 h 57 min and peaked at 47.7 GB at 14 threads
-  (run 016), so the routing stages need a swap file beside the 48 GB.
-- The whole sign-off run takes about two and a half hours at `-j 12`: its
-  timing audit (two single-threaded sessions) takes about 90 minutes, and
-  the routing and IR drop checks start only after it.
+  signoff/pending). The changed flow of run 029 is built to global
+  routing only; its detailed route (about three hours) and a whole
+  sign-off run (about two and a quarter hours) are next, and do not fit
+  one session together.
+- The global-route stage's rounds end at +1.0 ps of setup, not the +20 ps
+  aimed at: each incremental route takes about 19 ps of the repair's
+  margin. Sixteen pins stay over the slew limit on its estimates that
+  repair_design does not count as misses (run 029).
+- The tree's mean insertion delay, 392 ps at SS, is above the 300 ps
+  aimed at, and the tree stage places 4,844 hold buffers (run 019: 2,709),
+  most of the increase on scan inputs under different gate copies.
+- An ECO round that keeps the routed wires has to run in the detailed
+  route's own session (run 030); the ECO stage does not do that yet.
+- `launch2_data`: the launch outputs leave the FIFO through a 5-to-1
+  read multiplexer, not a register, and port 2's FIFO lies 9 to 15 um
+  further from the east edge than the others (run 024's database). The
+  repair margin is the fix tried so far; an output register would add a
+  cycle of latency (6 to 7, within 8).
+- Detailed routing took 3 h 04 min and peaked at 46.9 GB at 14 threads
+  (run 019); the memory follows the routed wires, not the threads (run
+  028), so the route needs a swap file beside the 48 GB.
+- The whole sign-off run takes about two and a quarter hours at `-j 12`:
+  its timing audit (two single-threaded sessions) takes about 90 minutes,
+  and the routing and IR drop checks start only after it.
+- OpenSTA's fanout count crashed the global-route stage (run 029), so the
+  stage's rounds do not judge fanout; repair_design still repairs it.
 - The fast-corner Liberty of the kit's SIMPLE RVT cells has arcs that the
   slow one lacks (STA-1111 on XOR2, XNOR2 and HAxp5), so the flow's two-corner
   sessions warn on them; sign-off reads the corners itself.
-- Revision B and its ECO rounds.
+- Revision B's ECO rounds, its views and the release.
 - The three-group build (`BANK_GROUPS` = 3) is not covered by the bench, which
   assumes 256 chunks (design review, I4).
 
@@ -138,7 +138,9 @@ Detailed routing runs at 14 threads and peaked at 46.9 GB (run 019): on a
 21 minutes to placement, 8 for the trees, 47 for global routing and
 repair, 3 h 13 min for detailed routing and 13 for the ECO, fill and the
 GDS, before the sign-off run, which took 2 h 12 min at `-j 12` in run 024
-(its timing audit, then the routing and IR drop checks, set the time).
+(its timing audit, then the routing and IR drop checks, set the time). In
+run 029 placement took 28 minutes, the trees 11, the shift-mode repair 4
+and global routing with its three repair rounds 66.
 `ECO_REROUTE=1` makes the ECO stage repair and route again; its routing
 costs about as much as the detailed route (run 025).
 
