@@ -12,13 +12,15 @@ library's per-thread heaps could not account for the growth, and stopped at
 =============================  ==================  ==================
 First pass                     Run 019, 14 threads  7 threads, 2 arenas
 =============================  ==================  ==================
-pin access                     13 min               42 min
+pin access                     5 min                42 min
 memory at 10%                  16.3 GB              14.2 GB
 memory at 20%                  25.9 GB              23.9 GB
 =============================  ==================  ==================
 
 The memory grows with the routed wires, not with the threads: halving the
-threads saved 2 GB at 20% while the pass ran about half as fast. The thread
+threads saved 2 GB at 20% while the pass ran about half as fast; the
+scratch route's pin access, 42 minutes, shared the machine with a placement
+and a tree stage. The thread
 count therefore stays at 14, and the swap file stays beside the route.
 
 Where the time goes

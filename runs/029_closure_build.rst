@@ -110,11 +110,46 @@ differ was not found. The worst setup path (+1.0 ps) is an input,
 ``task1_data[27]``, through two HB4xp67 hold buffers (347 ps) to a
 write-combining register clocked 50 ps before the mean.
 
-Not done in this session
-------------------------
+Detailed route
+--------------
 
-The detailed route of this database was not started: at the stage's end
-(10:12) it would have needed about three hours, beyond the session's
-window, and an incremental-route trial on run 019's database used the
-memory instead (run 030). The next build starts from this global-routed
-database (5_1_grt.odb and its guides are kept in the build folder).
+The detailed route ran at 14 threads from 10:25 and ended clean in
+1 h 23 min 44 s, against run 019's 3 h 04 min, with a peak of 43.9 GB
+(run 019: 46.9 GB). Excerpts ``route_first_pass`` and
+``route_second_pass_places``.
+
+=====================  =================  =================
+Pass                   Run 019            Run 029
+=====================  =================  =================
+pin access             5 min              5 min
+1 (first)              35,539 in 41 min   31,137 in 28 min
+2                      6,305 in 42 min    4,744 in 33 min
+3                      4,603 in 23 min    3,349 in 14 min
+4                      236 in 13 min      120 in 7 min
+5                      17 in 7 min        3 in 1 min
+guide and stubborn     8, 8, 0 in 57 min  0 in the first
+tiles passes
+=====================  =================  =================
+
+The first pass's violations are still 58% on M2 (11,991 end-of-line
+keep-outs), so the reserve on M2 and M3 changed the count less than the
+time. What saved most of the time is the tail: run 019 spent 57 minutes,
+nearly single-threaded, on eight stubborn violations, and this route had
+three left after its fifth pass, which the first pass over the guide tiles
+cleared. After the second pass 31% of the 4,744 violations lay in the 40 um
+east of x = 200 um (the credit FIFOs, their read multiplexers and the launch
+port buffers), and about 10% in the north strip over the central macro pair
+(x 100 to 160 um, y 180 to 220 um). The per-pass report is written from the
+second pass on; the first pass's places were not read.
+
+Final stage
+-----------
+
+The ECO stage passed the routed database on. The final stage placed 868,402
+fillers (design area 31,963 um2, 53%) and read, on its own extraction for
+each corner and the flow's constraints, setup -12.3 ps at SS (TNS -25.0 ps)
+and hold -1.2 ps (excerpt ``final_stage``). The worst setup path is the one
+the global-route stage ended on: ``task1_data[27]`` through two HB4xp67 hold
+buffers to a write-combining register, now clocked 53 ps before the
+reference register. The GDS was streamed (12:05). No sign-off run was made
+on this database in this session.

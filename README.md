@@ -33,9 +33,9 @@ slack, electrical and clocks open. The table below gives its figures. Every
 open item is in [signoff/pending](signoff/pending).
 
 The flow has since been changed at the causes of those misses, and the
-changed flow has been built to global routing (run 029, in the working
-build folder, from commit `094b917` with the fixes of `ddf5b65`); it has
-not been routed or signed off:
+changed flow has been built to GDS in the working build folder (run 029,
+commit `094b917` with the fixes of `ddf5b65`); that database has not been
+signed off:
 
 - The die is exactly 1.25:1 (282.488 x 225.990 um) around the same core.
 - Clock trees in LVT, with each of the 36 clock gates copied among its
@@ -50,6 +50,9 @@ not been routed or signed off:
   and an incremental route: setup +1.0 ps and hold +9.5 ps on the stage's
   own estimates after three rounds, 16 pins over the slew limit, no
   overflow (run 029; run 019's single repair ended at -175.7 ps).
+- Detailed routing ended clean in 1 h 24 min at 14 threads, peak 43.9 GB
+  (run 019: 3 h 04 min, 46.9 GB). The final stage's own extraction reads
+  setup -12.3 ps at SS and hold -1.2 ps on the flow's constraints.
 
 An ECO routed in a stage of its own costs a full detailed route, because
 the router started in a new session routes every net again (runs 025 and
@@ -73,7 +76,7 @@ command behind each figure.
 | Outline | 1.25:1 at 47% starting utilization | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1) from run 029 on, 281.286 x 225.990 um in runs 019 and 024 | `check_floorplan.py`, runs 024 and 029 |
 | Scan | 23 chains on clk, 1 on pclk | 18,863 scan flops, chains of 815/816 and 106, every scan port buffered; every chain flushes on the final netlist (24 chains, 0 failures) | `scan_shift.sh`, run 024 |
 | Global routing | no overflow | 0 on M2 to M7 | run 019 |
-| Detailed routing | no violation | 0 after eight passes, 3 h 04 min at 14 threads, peak 46.9 GB; sign-off's router check: no marker, no open or short | runs 019 and 024 |
+| Detailed routing | no violation | 0 after eight passes, 3 h 04 min at 14 threads, peak 46.9 GB; sign-off's router check: no marker, no open or short (runs 019 and 024). Run 029: 0 after six passes, 1 h 24 min, peak 43.9 GB, not yet judged by sign-off | runs 019, 024, 029 |
 | Static IR drop | at most 3% per rail, each SRAM taken as 3 mW when active | VDD 1.93% (13.5 mV), VSS 1.39% (9.7 mV), at the workload's power (153.75 mW) | run 024, `signoff` |
 | SLVT share of cells | at most 35% | 0.37% (339 of 90,668 cells) | `slvt_share.py`, run 024 |
 | Four-state after reset | no unknown control output | pass | `four_state.sh`, run 024 |
@@ -83,10 +86,9 @@ command behind each figure.
 ## Open
 
 - Sign-off of revision A: slack, electrical and clocks (above and in
-  signoff/pending). The changed flow of run 029 is built to global
-  routing only; its detailed route (about three hours) and a whole
-  sign-off run (about two and a quarter hours) are next, and do not fit
-  one session together.
+  signoff/pending). Run 029's final database and GDS wait for a whole
+  sign-off run (about two and a quarter hours), and a release build of a
+  clean clone for the record.
 - The global-route stage's rounds end at +1.0 ps of setup, not the +20 ps
   aimed at: each incremental route takes about 19 ps of the repair's
   margin. Sixteen pins stay over the slew limit on its estimates that
@@ -101,9 +103,11 @@ command behind each figure.
   further from the east edge than the others (run 024's database). The
   repair margin is the fix tried so far; an output register would add a
   cycle of latency (6 to 7, within 8).
-- Detailed routing took 3 h 04 min and peaked at 46.9 GB at 14 threads
-  (run 019); the memory follows the routed wires, not the threads (run
-  028), so the route needs a swap file beside the 48 GB.
+- Detailed routing peaked at 43.9 GB at 14 threads (run 029); the memory
+  follows the routed wires, not the threads (run 028), so the route needs
+  a swap file beside the 48 GB. Its first pass still has 58% of its
+  violations on M2, and a third of the second pass's lie beside the
+  credit FIFOs east of x = 200 um.
 - The whole sign-off run takes about two and a quarter hours at `-j 12`:
   its timing audit (two single-threaded sessions) takes about 90 minutes,
   and the routing and IR drop checks start only after it.
@@ -139,8 +143,9 @@ Detailed routing runs at 14 threads and peaked at 46.9 GB (run 019): on a
 repair, 3 h 13 min for detailed routing and 13 for the ECO, fill and the
 GDS, before the sign-off run, which took 2 h 12 min at `-j 12` in run 024
 (its timing audit, then the routing and IR drop checks, set the time). In
-run 029 placement took 28 minutes, the trees 11, the shift-mode repair 4
-and global routing with its three repair rounds 66.
+run 029 placement took 28 minutes, the trees 11, the shift-mode repair 4,
+global routing with its three repair rounds 66, detailed routing 1 h 24 min
+and the ECO pass-through, fill and GDS 8.
 `ECO_REROUTE=1` makes the ECO stage repair and route again; its routing
 costs about as much as the detailed route (run 025).
 
