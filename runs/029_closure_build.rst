@@ -153,3 +153,12 @@ the global-route stage ended on: ``task1_data[27]`` through two HB4xp67 hold
 buffers to a write-combining register, now clocked 53 ps before the
 reference register. The GDS was streamed (12:05). No sign-off run was made
 on this database in this session.
+
+On the final stage's extraction (excerpt ``clock_6_final``) the clk
+registers arrive 329.3 to 490.0 ps after the port at SS (mean 363.5), the
+free tree 329.3 to 398.0 ps, but the gated registers reach 490.0 ps: some
+gated groups came out far later once routed than on the tree stage's
+estimates (366.3 to 429.4 ps). Which copies, and whether they are among the
+36 original gate outputs that stayed signal nets while the 540 copies'
+outputs are clock nets, was not read. The port registers' spread (input
+ports 329.3 to 490.0 ps) would fail the clock check.

@@ -52,7 +52,9 @@ signed off:
   overflow (run 029; run 019's single repair ended at -175.7 ps).
 - Detailed routing ended clean in 1 h 24 min at 14 threads, peak 43.9 GB
   (run 019: 3 h 04 min, 46.9 GB). The final stage's own extraction reads
-  setup -12.3 ps at SS and hold -1.2 ps on the flow's constraints.
+  setup -12.3 ps at SS and hold -1.2 ps on the flow's constraints, but
+  some gated groups arrive up to 490 ps after the port once routed (mean
+  363.5 ps), which the clock check would fail.
 
 An ECO routed in a stage of its own costs a full detailed route, because
 the router started in a new session routes every net again (runs 025 and
