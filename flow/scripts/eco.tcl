@@ -55,6 +55,16 @@ set block [ord::get_db_block]
 # the router's patches from the database it reads (run 023). The
 # extraction is therefore made in a session of its own (extract.tcl, the
 # make rule for 5_2_route.spef) and read here once for each corner.
+#
+# The placement estimate comes first. The extraction then replaces it on
+# every net, and a net that the repairs below change is estimated again
+# from its placement. Read over no estimate, the extraction stayed on a
+# changed net: on run 032 slew repair buffered the 47 um scan link on the
+# output of u_store.g_port[2].u_port.g_slot[2].slot_data[89] (18 fF down to
+# 2 fF), the timer kept the 18 fF, and the round read +31.9 ps of hold into
+# SRAM u_store.g_bank[2].g_sram[1] where the final stage's extraction read
+# -11.1 ps (with the estimate first: -8.8 ps, which hold repair then sees).
+estimate_parasitics -placement
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $eco_spef
 }
@@ -103,6 +113,7 @@ eco_report "after the clock drivers"
 # wire goes to the net before it.
 set hold_bound 288.0
 set holds_moved 0
+set moved_loads {}
 foreach inst [$block getInsts] {
   if {![string match HB* [[$inst getMaster] getName]]} continue
   set out [[$inst findITerm Y] getNet]
@@ -127,13 +138,16 @@ foreach inst [$block getInsts] {
     [$inst getName] $slew [get_full_name $pin] \
     [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]]
   $inst setLocation $x $y
+  lappend moved_loads $pin
   incr holds_moved
 }
 utl::report "ECO: $holds_moved hold buffers moved beside their loads"
-# The timer keeps the extraction of the moved buffers' nets: estimating a
-# single net over an extraction changed nothing in a trial session, so the
-# repairs below do not see their new wires, and the final stage's
-# extraction and sign-off judge them.
+# The timer's view of the moved buffers' loads after the move: the nets are
+# estimated again from their new places if the placement estimate under the
+# extraction (above) follows a move; the log shows whether it did.
+foreach pin $moved_loads {
+  utl::report [format "ECO: after the move, %.1f ps at %s" [get_property $pin slew_max] [get_full_name $pin]]
+}
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance, setup and hold
@@ -149,9 +163,11 @@ eco_report "after slew repair"
 
 # The margins cover the change from this extraction to sign-off's, which
 # read setup 3.1 ps worse on run 029 (-12.3 against -15.4 ps), and the
-# routing of the cells added here.
+# routing of the cells added here. On a net that the round changes, the
+# placement estimate read hold 2.3 ps better than the final stage's
+# extraction on run 032 (-8.8 against -11.1 ps), hence 8 ps for hold.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold  -hold_margin  5  -max_buffer_percent 1
+repair_timing -hold  -hold_margin  8  -max_buffer_percent 1
 eco_report "after timing repair"
 
 # ----------------------------------------------------------------------------
