@@ -55,19 +55,13 @@ set block [ord::get_db_block]
 # the router's patches from the database it reads (run 023). The
 # extraction is therefore made in a session of its own (extract.tcl, the
 # make rule for 5_2_route.spef) and read here once for each corner.
-#
-# The placement estimate comes first. The extraction then replaces it on
-# every net, and a net that the repairs below change is estimated again
-# from its placement. Read over no estimate, the extraction stayed on a
-# changed net: on run 032 slew repair buffered the 47 um scan link on the
-# output of u_store.g_port[2].u_port.g_slot[2].slot_data[89] (18 fF down to
-# 2 fF), the timer kept the 18 fF, and the round read +31.9 ps of hold into
-# SRAM u_store.g_bank[2].g_sram[1] where the final stage's extraction read
-# -11.1 ps (with the estimate first: -8.8 ps, which hold repair then sees).
-estimate_parasitics -placement
-foreach corner $::env(FLOW_CORNERS) {
-  read_spef -corner $corner $eco_spef
+proc read_extraction {} {
+  global eco_spef
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $eco_spef
+  }
 }
+read_extraction
 read_sdc $::env(SDC_FILE)
 
 proc eco_report {stage} {
@@ -142,12 +136,32 @@ foreach inst [$block getInsts] {
   incr holds_moved
 }
 utl::report "ECO: $holds_moved hold buffers moved beside their loads"
-# The timer's view of the moved buffers' loads after the move: the nets are
-# estimated again from their new places if the placement estimate under the
-# extraction (above) follows a move; the log shows whether it did.
+# The timer keeps the extraction of the moved buffers' nets, as the log's
+# slews after the move show (est::estimate_parasitic_net on them changed
+# nothing in a trial session). The final stage's extraction and sign-off
+# judge their new wires.
 foreach pin $moved_loads {
   utl::report [format "ECO: after the move, %.1f ps at %s" [get_property $pin slew_max] [get_full_name $pin]]
 }
+
+# Estimates for the nets that the repairs change
+# The repairs below time a net that they change from its placement only
+# where the timer holds a placement estimate under the extraction: read
+# over no estimate, the extraction stayed on a changed net. On run 032 slew
+# repair buffered the 47 um scan link on the output of
+# u_store.g_port[2].u_port.g_slot[2].slot_data[89] (18 fF down to 2 fF),
+# the timer kept the 18 fF, and the round read +31.9 ps of hold into SRAM
+# u_store.g_bank[2].g_sram[1] where the final stage's extraction read
+# -11.1 ps; with the estimate under the extraction a trial session read
+# -8.8 ps after the same slew repair, which hold repair then sees. The
+# estimate is made here, after the clock sizing and the moves above: made
+# before them, it left their nets pending and repair_design stopped
+# (EST-0104, inconsistent parasitics state). The extraction is then read
+# again over it.
+estimate_parasitics -placement
+read_extraction
+read_sdc $::env(SDC_FILE)
+eco_report "with the estimate under the extraction"
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance, setup and hold
