@@ -76,3 +76,15 @@ endef
 # building the views can't start a rebuild of the flow.
 $(eval $(call views_rules,views,$(abspath $(BUILD_DIR)),$(VIEWS_DIR),$(FUNC_SDC),$(SHIFT_SDC)))
 $(eval $(call views_rules,views-880,$(abspath build/$(DESIGN)_880),$(VIEWS_880_DIR),flow/sdc/$(DESIGN)_880_func.sdc,flow/sdc/$(DESIGN)_880_shift.sdc))
+
+# ----------------------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------------------
+# Outline against the final DEF, each model's corner, pins against the
+# netlist, and clock-to-output rising from FF to TT to SS
+.PHONY: check-views check-views-880
+check-views: views
+	python3 scripts/check_views.py $(VIEWS_DIR) $(BUILD_DIR)/6_final.def $(DESIGN)
+
+check-views-880: views-880
+	python3 scripts/check_views.py $(VIEWS_880_DIR) build/$(DESIGN)_880/6_final.def $(DESIGN)
