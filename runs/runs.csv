@@ -33,3 +33,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 032,closure_build_eco,detailed route (before the ECO round; sign-off timing groups),-2.2,,-0.5,0,0,
 032,closure_build_eco,ECO round detailed route (clean; not judged),,,,0,0,
 032,closure_build_eco,final stage after the ECO round (own extraction),6.9,0.0,-11.1,,0,
+033,eco_estimates,ECO round detailed route (clean),,,,0,0,
+033,eco_estimates,final stage after the ECO round (own extraction),11.6,0.0,3.6,,0,

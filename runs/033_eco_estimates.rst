@@ -1,0 +1,83 @@
+Run 033: the ECO round times the nets it changes from their new wires
+=====================================================================
+
+Run 032's ECO round ended, on the final stage's own extraction, with setup
++6.9 ps and a new hold miss of -11.1 ps into one SRAM, where the round's
+own estimates had read +6.1 ps. This run reads the cause, mends it in the
+ECO stage (commits ``869a4f3`` and ``0042082``) and builds the ECO round
+again on run 032's routed database (``5_2_route.odb`` and its extraction,
+unchanged), in the same build folder. Excerpts are in ``runs/033_excerpts``.
+
+Cause
+-----
+
+The path (excerpt ``sram_hold_probe.txt``) runs from the payload slot
+register ``u_store.g_port[2].u_port.g_slot[2].slot_data[89]`` through an
+AO21, a NAND2 and a BUFx5 into ``wd_in[25]`` of SRAM
+``u_store.g_bank[2].g_sram[1]``, whose clock arrives 55 ps after the
+register's at FF. On the routed database the register's output also
+drove the scan link to ``slot_data[106]``, 47 um west: 18.2 fF, so the
+output took 75.5 ps at FF and the path met hold by 31.9 ps. The round's
+slew repair put a buffer (``wire31636``) on that link, the register then
+drove 2.1 fF in 41.8 ps, and the path lost 43 ps.
+
+The round's timer did not see it. With the extraction read and no
+estimate beneath it, the resizer keeps a net's extracted parasitics when
+the net changes: after the same slew repair in a trial session the
+register's output net still carried its 17.3 fF of extracted wire and the
+path read +30.9 ps; with ``estimate_parasitics -placement`` made before the
+extraction was read, the changed net was estimated again (1.4 fF of wire)
+and the path read -8.8 ps (excerpt ``estimate_trials.txt``).
+
+Fix
+---
+
+The ECO stage now makes the placement estimate and reads the extraction
+again over it, so that every net the repairs change is timed from its
+placement while the others keep their extraction. Made right after the
+first read, before the clock sizing and the hold-buffer moves, it left
+those edits' nets pending and ``repair_design`` stopped with EST-0104
+(inconsistent parasitics state) in the first attempt of this run; it is
+therefore made after them. The hold repair's margin went from 5 to 8 ps,
+since the placement estimate of the changed net read 2.3 ps better than
+the final stage's extraction (-8.8 against -11.1 ps).
+
+The moved hold buffers' nets are still timed on their old extraction:
+the log's slews after the move equal those before, and
+``est::estimate_parasitic_net`` on them changed nothing in a trial session
+(excerpt ``estimate_trials.txt``).
+
+ECO stage
+---------
+
+From the stage's log (excerpt ``eco_stage.txt``), on the routed database's
+extraction for both corners:
+
+===========================================  ===========  ==========  ============
+Step                                         Setup (SS)   Hold        Slew misses
+===========================================  ===========  ==========  ============
+before                                       -2.0 ps      -1.7 ps     40
+after the clock drivers                      -2.0 ps      -1.7 ps     40
+estimate under the extraction                -2.0 ps      -1.7 ps     40
+after slew repair                            -2.0 ps      -8.8 ps     0
+after timing repair                          +12.5 ps     +8.3 ps     0
+===========================================  ===========  ==========  ============
+
+Run 032's round had read hold -1.7 ps after its slew repair and +6.1 ps
+after repair, with 6 slew misses left; this one sees the SRAM path at
+-8.8 ps, finds 34 hold endpoints and adds 27 hold buffers. It added 106
+cells, resized 22 and moved 19 (run 032: 80, 22 and 19).
+
+ECO route and final stage
+-------------------------
+
+The ECO's detailed route, from the incremental global route's guides with
+every signal wire removed (as in run 032), ended clean after five passes
+in 1 h 22 min 07 s at 14 threads, peak 43.9 GB (excerpt
+``eco_route.txt``): 31,787, 4,908, 3,480, 113, 8 and 0 violations. The
+final stage's own extraction on the flow's constraints reads setup
++11.6 ps at SS (``launch2_data[135]``, from port 2's FIFO select
+register) and hold +3.6 ps, from a payload slot register into SRAM
+``u_store.g_bank[1].g_sram[0]`` (excerpt ``final_stage.txt``); run 032's
+round read +6.9 and -11.1 ps there. The layout picture ``runs/routed.png``
+is this database.
