@@ -4,7 +4,8 @@
 # ============================================================================
 # Included by the Makefile. Revision A's function, macros, pins, grid and
 # clock tree stay as they are: a round repairs slew, setup and hold with
-# standard cells only (the ECO stage with ECO_CLOCK=0), routes, fills and
+# standard cells only (the ECO stage with ECO_CLOCK=0 and a full global
+# route after the edits, ECO_GROUTE=full), routes, fills and
 # extracts. Round 1 starts from revision A's 6_final.odb; round N from round
 # N-1's. build/athabasca_880/6_final.* are the last round's files
 # (REVB_ROUNDS), which signoff/athabasca_880.toml judges.
@@ -30,7 +31,7 @@ define revb_round
 $(REVB_DIR)/r$(1)/5_3_eco_place.odb: $(2)/6_final.odb $(2)/6_final.spef $(SUMS)/eco.sum $(SUMS)/revb_sdc.sum
 	mkdir -p $(REVB_DIR)/r$(1)/logs
 	BUILD_DIR=$(REVB_DIR)/r$(1) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) QT_QPA_PLATFORM=offscreen \
-	  SDC_FILE=$(REVB_SDC) FLOW_CORNERS="slow fast" ECO_CLOCK=0 \
+	  SDC_FILE=$(REVB_SDC) FLOW_CORNERS="slow fast" ECO_CLOCK=0 ECO_GROUTE=full \
 	  ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_OUT=$(REVB_DIR)/r$(1)/5_3_eco \
 	  $(OPENROAD) -log $(REVB_DIR)/r$(1)/logs/5_3_eco.log $(FLOW_SCRIPTS)/eco.tcl
 

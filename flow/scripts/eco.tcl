@@ -15,7 +15,8 @@
 # Inputs and outputs: ECO_DB and ECO_SPEF, the routed database and its
 # extraction (default: the detailed-route stage's), and ECO_OUT, the stem of
 # the legalized database (ECO_OUT_place.odb) and its guides (ECO_OUT.guide).
-# ECO_CLOCK=0 skips the clock-driver sizing.
+# ECO_CLOCK=0 skips the clock-driver sizing; ECO_GROUTE=full (below) routes
+# every net globally after the edits.
 set build_dir $::env(BUILD_DIR)
 proc eco_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -78,7 +79,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
+# ECO_GROUTE=full routes every net globally after the edits instead of
+# the incremental global route. On revision A's final database the setup
+# repair of revision B's first round stopped with GRT-0703 (no segment of
+# the routing connects to the pin position) in incremental mode, with and
+# without the hold-buffer moves; without it the same repair ran through.
+# The detailed route lays every net anew in both cases.
+set eco_groute [eco_setting ECO_GROUTE incremental]
+if {$eco_groute ni {incremental full}} {
+  utl::error FLW 805 "ECO_GROUTE is $eco_groute, not incremental or full"
+}
+if {$eco_groute eq "incremental"} {
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Clock drivers
@@ -229,18 +242,27 @@ utl::report "ECO: $added cells added, $resized resized, $moved moved, $removed r
 # Guides for the ECO's detailed route
 # ----------------------------------------------------------------------------
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-write_guides $eco_out.guide
-
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+proc clear_signal_wires {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
   }
+  utl::report "ECO: wires of $cleared nets removed for the detailed route"
 }
-utl::report "ECO: wires of $cleared nets removed for the detailed route"
+if {$eco_groute eq "incremental"} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+  write_guides $eco_out.guide
+  clear_signal_wires
+} else {
+  clear_signal_wires
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_eco_congestion.rpt -verbose
+  write_guides $eco_out.guide
+}
 
 write_db ${eco_out}_place.odb
