@@ -26,8 +26,8 @@ Die              282.488 x 225.990 um (63,839.4 um2), 1.25:1
 Core             275.886 x 220.590 um, 47.00% utilization at the start
 Macros           16 ``fakeram_256x64``, 4 ``fakeram7_64x256``,
                  2 ``fakeregfile_128x64``
-Standard cells   90,668 besides fillers and taps, in run 019's final
-                 database (run 024)
+Standard cells   93,939 besides fillers and taps, in run 033's final
+                 database (run 033)
 Signal pins      4,173 on M4 to M7, on all four edges
 Supply pins      ``VDD`` and ``VSS`` straps on M9
 Layers           signals on M1 to M7, supplies alone on M8 and M9
@@ -48,24 +48,25 @@ the following table.
 ======== ========== ======================= ================ ==================
 Stepping Clock      Database                Built by         State
 ======== ========== ======================= ================ ==================
-A        850 MHz,   ``build/athabasca``     ``make gds``, or routed (run 032),
-         1176 ps                            ``make signoff`` ECO round not
-                                            with sign-off    judged, not
-                                                             signed off
+A        850 MHz,   ``build/athabasca``     ``make gds``, or routed with its ECO
+         1176 ps                            ``make signoff`` round (run 033),
+                                            with sign-off    not signed off:
+                                                             4 slew pins open
 B        880 MHz,   ``build/athabasca_880`` ``make rev-b``   rules written, not
          1136 ps                                             yet built
 ======== ========== ======================= ================ ==================
 
 Run 032 built revision A from the RTL in an empty build folder, in
-3 h 06 min to the routed database (``5_2_route.odb``), and judged that
-database with sign-off's timing groups. An ECO round then repaired it on
-its extraction and routes it again in a detailed route of its own. The
-database after that round (``6_final.odb`` and ``6_final.gds``) has not
-been judged by sign-off. The
-last whole sign-off run, run 024, judged an earlier database of revision A
-(run 019's release build at commit ``84b76dd``, with an earlier clock tree
-and a die 281.286 um wide). ``make signoff`` builds revision A to GDS and
-then runs the whole sign-off and the project's own checks.
+3 h 06 min to the routed database (``5_2_route.odb``). Run 033 built its ECO
+round again, routed it in a detailed route of its own, and judged the final
+database with a whole sign-off run: every check passed but electrical, with
+4 pins over the slew limit at SS (worst 0.336 ns against 0.32 ns). The
+final stage now swaps the drivers of such pins to a faster threshold
+flavour of the same cell on the routed wires (0.312 ns at SS on the flow's
+extraction); that database has not yet been judged by a whole sign-off
+run. The figures below are run 033's sign-off, on the database before the
+swaps, unless a section says otherwise. ``make signoff`` builds revision A
+to GDS and then runs the whole sign-off and the project's own checks.
 
 Revision B comes from timing ECO rounds on revision A's final database. A
 round resizes cells, swaps threshold voltage and adds buffers, with
@@ -146,28 +147,27 @@ The port budgets of section 5 count from the mean clock arrival at the
 side of every ``clk`` port at the arrival at the block's pin plus this
 mean, and any difference comes out of the outside share. The ``clk`` tree
 is built from the south pin. Its arrivals at the 18,765 ``clk`` registers,
-read from sign-off's timing table on the routed database before the ECO
-round (run 032), are given in the following table.
+read from sign-off's timing table on the final database (run 033), are
+given in the following table.
 
 ========================= ======== ======== ========
 Corner                    Earliest Mean     Latest
 ========================= ======== ======== ========
-SS, 0.63 V, 100 C         307.6 ps 332.7 ps 371.9 ps
-TT, 0.7 V                 225.4 ps 249.0 ps 288.5 ps
-FF, 0.77 V, 0 C           179.9 ps 203.1 ps 242.6 ps
+SS, 0.63 V, 100 C         307.4 ps 332.6 ps 371.9 ps
+TT, 0.7 V                 225.6 ps 248.9 ps 288.6 ps
+FF, 0.77 V, 0 C           180.0 ps 203.0 ps 242.7 ps
 ========================= ======== ======== ========
 
-Every port register lies within 39.5 ps of the mean at every corner, against
-sign-off's limit of 58.8 ps (run 032). On the flow's own extraction of the
-same database the ECO stage read 329.3 to 400.6 ps at SS (mean 357.3,
-run 032). The two extractions differ, and the figures above are
-sign-off's. The ECO round then sized one leaf buffer and one gate copy. The
-insertion delay has not been measured on the database after the ECO round,
-nor on revision B, whose clock tree is frozen.
+Every port register lies within 36.6 ps of the mean at SS, 33.2 ps at TT
+and 33.0 ps at FF, against sign-off's limit of 58.8 ps, and the clock-pin
+slew is at most 50.6 ps at TT (run 033). On the flow's own extraction of the
+same database the clock report reads 328.9 to 398.7 ps at SS (mean 357.1,
+run 033). The two extractions differ, and the figures above are
+sign-off's. Revision B's clock tree is frozen, so its insertion delay is
+revision A's.
 
-The ``pclk`` arrival has not been read on the routed database. The tree
-stage's placement estimates give 119.5 to 122.8 ps at SS, mean 121.6 ps
-(run 032).
+The ``pclk`` registers are clocked 96.5 to 99.6 ps after the port at SS
+(mean 98.4 ps), 71.6 ps at TT and 57.5 ps at FF on the mean (run 033).
 
 5 Port timing
 =============
@@ -218,13 +218,11 @@ FIFO's select register.
 5.3 Measured
 ------------
 
-On the routed database before the ECO round (run 032), every port check
-passes at every corner in both modes except two. Output setup at SS misses
-by 2.2 ps at ``launch2_data[33]`` (1 of 2,116 output endpoints), and hold
-at FF misses by 0.5 ps from ``scan_in[1]`` to a credit FIFO flop's scan
-input. The ECO round's estimates read +12.4 ps setup and +6.1 ps hold, but
-its routed database has not been judged. The budgets of revision B have
-not been timed on any database.
+On the final database (run 033), every port check passes at every corner
+in both modes. Output setup at SS has the least margin, +9.3 ps at
+``launch2_data[135]`` (launched by port 2's FIFO select register through
+the read multiplexer), and hold +3.6 ps at FF. The budgets of revision B
+have not been timed on a routed database of its own.
 
 6 Resets
 ========
@@ -287,12 +285,12 @@ In mode ``shift`` both clocks run at 100 MHz on their own pins and
 synchronizers, and each reset pin then drives its domain's registers
 directly. ``scan_en`` holds every clock gate open. In mode ``func`` both pins
 must be 0. No capture mode is constrained, and equivalence is proved with
-both pins at 0 (run 024).
+both pins at 0 (run 033).
 
 Chains stay within one clock domain and need no lockup latch, and
 synchronizer stages are kept out of them. Every scan input and output has a
 buffer beside its pin. The chains are listed in the following table, with
-the lengths of run 024's database.
+the lengths of run 033's database.
 
 ======== ====== ========================================== =================
 Chains   Clock  Ports                                      Flops per chain
@@ -314,8 +312,8 @@ builds.
 The tester must change a reset pin only while ``clk`` is low, and hold both
 resets inactive while the chains shift. The shift constraints rely on this,
 and the scan shift simulation asserts it (run 021). That simulation shifted
-through all 24 chains (18,863 flops) of run 019's final netlist without a
-failure (run 024). It has not been run on the current database.
+through all 24 chains (18,863 flops) of run 033's final netlist without a
+failure (run 033).
 
 8 Supply grid and power
 =======================
@@ -342,7 +340,7 @@ M9        vertical   1.600 um 1.000 um 21.60 um supply pins
 ========= ========== ======== ======== ======== ============================
 
 The M8 and M9 straps start 2.0 um from the core edge. The chip grid joins
-the block on the M9 straps, since ASAP7 has no metal above M9. In run 024's
+the block on the M9 straps, since ASAP7 has no metal above M9. In run 033's
 database each rail had 13 pin shapes on M9. The grid is the same in both
 revisions.
 
@@ -356,7 +354,7 @@ grid up to the block's M9 pins must stay within what the block leaves of
 the limit. The measured figures are given in the following table.
 
 ====== ======== ========================= ==============================
-Rail   Limit    Block, run 024            Left of the limit for the chip
+Rail   Limit    Block, run 033            Left of the limit for the chip
 ====== ======== ========================= ==============================
 VDD    3%       1.93% (13.5 mV)           1.07%
 VSS    3%       1.39% (9.7 mV)            1.61%
@@ -364,12 +362,12 @@ VSS    3%       1.39% (9.7 mV)            1.61%
 
 The drop was computed at 0.7 V with ideal supplies on the M9 pin shapes,
 each SRAM taken as 3 mW when active, at the power of the testbench's
-sustained workload. That power is 153.75 mW at 1176 ps (run 024). Both
+sustained workload. That power is 156.61 mW at 1176 ps (run 033; 123.85 mW
+of it in the SRAMs, 9.05 mW in the clock tree, 2.88 mW leakage). Both
 figures are estimates, because the SRAM power is only the 3 mW per macro
 and the activity comes from a simulation without cell delays, which leaves
-out glitch power. Both were taken on run 019's database, and neither has
-been measured on the current database of revision A nor on revision B,
-whose drop is to be checked on the workload run at 1136 ps.
+out glitch power. Neither has been measured on revision B, whose drop is
+to be checked on the workload run at 1136 ps.
 
 9 Hand-off views
 ================
@@ -411,45 +409,40 @@ WNS, TNS and share of instances touched, do not exist yet.
 10 Known limitations
 ====================
 
-Revision A is not signed off. Three check groups are open, as listed in
-the following table. The figures are sign-off's on
-the routed database before the ECO round (run 032).
+Revision A is not signed off. In run 033's whole sign-off run one check
+was open, as listed in the following table.
 
 =========== =========================== ========================== ==================
-Check       Figure                      Cause                      ECO round
+Check       Figure                      Cause                      Since
 =========== =========================== ========================== ==================
-slack       output setup -2.2 ps at SS  FIFO select register       +12.4 ps setup and
-            on ``launch2_data[33]``,    through the 5-to-1 read    +6.1 ps hold on
-            hold -0.5 ps at FF from     multiplexer                its estimates, not
-            ``scan_in[1]``, both modes                             judged
-electrical  slew over 0.32 ns on 40     hold buffers beside input  18 buffers moved
-            pins at SS, worst 0.349     pins drive 39 to 64 um to  beside their loads,
-            ns, TT and FF met           the ports' input buffers   6 misses on its
-                                                                   estimates, not
+electrical  slew over 0.32 ns on 4      three BUFx2 repair buffers final stage swaps
+            pins at SS, worst 0.336     driving about 150 um, one  drivers to a faster
+            ns, TT and FF met           61 um scan link, laid anew flavour: 0.312 ns
+                                        by the ECO's route         at SS on the flow's
+                                                                   extraction, not
                                                                    judged
-clocks      clock-pin slew 61.4 ps at   one BUFx8 leaf buffer      leaf sized to
-            TT on 4 registers, against  drives 30 registers over   BUFx12, 63.4 ps at
-            60 ps                       28 x 14 um                 SS, not judged
 =========== =========================== ========================== ==================
 
 The other limitations are the following.
 
-- The last whole sign-off run (run 024) judged run 019's database. Its
-  checks of DRC, LVS, routing, grid, IR drop, power, equivalence, gate-level
-  simulation, crossings and the bench passed there and have not been
-  repeated on the current database.
-- DRC ran on 134 of the die's 667 windows, and 81,126 markers in 16 rules
-  that stock blocks break too are not judged (run 024). ASAP7 has no LVS
+- The final stage's flavour swaps changed 11 cells after run 033's whole
+  sign-off run; DRC, LVS, equivalence and the timing groups have not judged
+  the database with them in a whole run.
+- DRC ran on 134 of the die's 667 windows, and 81,481 markers in 16 rules
+  that stock blocks break too are not judged (run 033). ASAP7 has no LVS
   deck, so LVS traced the metal and vias to the cells' pins without
-  extracting devices, and the SRAMs were taken as their LEF pins (run 024).
+  extracting devices, and the SRAMs were taken as their LEF pins (run 033).
 - Paths through the SRAMs, power and IR drop rest on the macros' typical
   or abstract models and are estimates.
 - The output path of ``launchN_data`` is not registered (section 5.2). A
   register there would add a cycle of launch latency, from 6 to 7 cycles
-  against the limit of 8 (run 024 measured 6).
-- The mean ``clk`` insertion delay, 332.7 ps at SS routed (run 032), is
+  against the limit of 8 (run 033 measured 6).
+- The mean ``clk`` insertion delay, 332.6 ps at SS routed (run 033), is
   above the 300 ps that the tree was aimed at.
-- Revision B has not been built, and none of its figures exists yet. The
-  views of both revisions have not been built.
+- Revision B has not been built: its first round's repair ran once as a
+  trial (-25.2 ps to +10.1 ps on its estimates, 122 cells touched), and no
+  round has been routed or judged. The views of revision A were built once,
+  from run 032's first ECO database, and passed ``make check-views``; those
+  of revision B have not been built.
 - The three-bank-group build (``BANK_GROUPS`` = 3) is not covered by the
   testbench.

@@ -81,3 +81,45 @@ register) and hold +3.6 ps, from a payload slot register into SRAM
 ``u_store.g_bank[1].g_sram[0]`` (excerpt ``final_stage.txt``); run 032's
 round read +6.9 and -11.1 ps there. The layout picture ``runs/routed.png``
 is this database.
+
+Sign-off
+--------
+
+``make signoff`` at commit ``54f1e19`` (``scripts/signoff.sh``: ``signoff run
+signoff/athabasca.toml --record -j 12``, then the own checks) on this
+database, in the same build folder, ended ``SIGNOFF FAIL athabasca (not
+signed off): 25 passed; failed: slack, clocks; open: electrical`` after
+6,518 s (excerpt ``signoff.txt``):
+
+- slack: every one of its 45 timing items passes, in both modes at SS, TT
+  and FF: functional setup +14.8 ps at SS, output setup +9.3 ps
+  (``launch2_data[135]``), hold +15.4 ps at SS, +11.4 ps at TT and
+  +3.6 ps at FF, recovery and removal met. The check fails only on its
+  pending row, which now covers nothing ("remove the row").
+- clocks: every one of its 16 items passes. The ``clk`` registers are
+  clocked at a mean of 332.6 ps after the port at SS, 248.9 ps at TT and
+  203.0 ps at FF, port registers within 36.6 ps of the mean at SS (limit
+  58.8), clock-pin slew at most 50.6 ps at TT (limit 60). The check fails
+  only on its pending row.
+- electrical: 4 pins over the 0.32 ns slew limit at SS in both modes
+  (worst 0.336 ns at ``place21968/A``; excerpt ``slew_misses.txt``), TT and
+  FF met, capacitance met. Three are long wires driven by BUFx2 repair
+  buffers (about 150 um each), one a 61 um scan link driven by a scan
+  flop. The ECO round had read all of them under its 0.288 ns bound
+  before its route laid the wires anew.
+- Passed besides: lock, size, structure, design, bench, equiv, crossings,
+  placement, coverage (99.0% of lines, 98.9% of branches), gatesim,
+  mutants, grid, lvs, rtl, drc (no violation; 81,481 markers in the rules
+  that stock blocks break too, not judged), parasitics, corners, power
+  (156.61 mW at the workload), exceptions, constrained, sdc, macros, ir
+  (VDD 1.93%, 13.5 mV; VSS 1.39%, 9.7 mV), routing (no router marker, no
+  open or short) and goals (5.000 cycles per task, launch latency 6
+  cycles, die 63,839 um2).
+- record: with ``--record`` the figures were written to runs/signoff.csv.
+
+The own checks all passed (excerpts ``own_checks.txt``,
+``clock_report.txt``, ``scan_shift.txt``): outline and chains (core
+275.89 x 220.59 um, 47.00%), SLVT share 0.23% (213 of 93,939 cells), the
+clock report (``clk`` registers 328.9 to 398.7 ps at SS on the flow's
+extraction), the scan shift simulation (24 chains, 18,863 flops, 0
+failures) and the four-state simulation.
