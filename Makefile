@@ -67,7 +67,7 @@ $(eval $(call input_sum,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl $(TIMED_DE
 $(eval $(call input_sum,eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_eco.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,eco_route,$(FLOW_SCRIPTS)/eco_route.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,extract,$(FLOW_SCRIPTS)/extract.tcl $(STAGE_DEPS)))
-$(eval $(call input_sum,final,$(FLOW_SCRIPTS)/final.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/final_swaps.tcl $(TIMED_DEPS)))
 
 .PHONY: FORCE
 FORCE:
@@ -182,6 +182,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco_place.odb $(SUMS)/eco_route.sum
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_eco.odb $(SUMS)/final.sum
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log $(FLOW_SCRIPTS)/final.tcl
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final_swaps.log $(FLOW_SCRIPTS)/final_swaps.tcl
 
 # The technology file finds its LEFs relative to the DEF's folder, or the
 # stream loses its vias with a warning only.

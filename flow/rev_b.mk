@@ -45,6 +45,8 @@ $(REVB_DIR)/r$(1)/6_final.odb: $(REVB_DIR)/r$(1)/5_3_eco.odb $(SUMS)/final.sum
 	BUILD_DIR=$(REVB_DIR)/r$(1) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) QT_QPA_PLATFORM=offscreen \
 	  SDC_FILE=$(REVB_SDC) FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) -log $(REVB_DIR)/r$(1)/logs/6_final.log $(FLOW_SCRIPTS)/final.tcl
+	BUILD_DIR=$(REVB_DIR)/r$(1) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(REVB_DIR)/r$(1)/logs/6_final_swaps.log $(FLOW_SCRIPTS)/final_swaps.tcl
 endef
 
 $(eval $(call revb_round,1,$(BUILD_DIR)))

@@ -107,21 +107,23 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       continue
     }
     $inst swapMaster $master
-    lappend swaps "$name $cell $faster"
+    lappend swaps [list $name $cell $faster]
     incr changed
   }
   utl::report "Slew pass $pass: [dict size $drivers] drivers over [format %.0f $slew_bound] ps, $changed swapped"
   incr swapped $changed
   if {$changed == 0} break
 }
+# The swaps are applied to the written database in a session of its own
+# (final_swaps.tcl): extract_parasitics drops the router's patches from the
+# database it reads (run 023), so this session's database is not written
+# again (in a trial it lost 11 MB of the GDS).
+set stream [open $build_dir/6_final_swaps.txt w]
 foreach swap $swaps {
   utl::report "Slew swap: $swap"
+  puts $stream $swap
 }
-if {$swapped > 0} {
-  write_db      $build_dir/6_final.odb
-  write_def     $build_dir/6_final.def
-  write_verilog $build_dir/6_final.v
-}
+close $stream
 utl::report "Slew: $swapped drivers swapped to a faster flavour"
 report_worst_slack -max
 report_worst_slack -min
