@@ -418,16 +418,16 @@ Check       Figure                      Cause                      Since
 electrical  slew over 0.32 ns on 4      three BUFx2 repair buffers final stage swaps
             pins at SS, worst 0.336     driving about 150 um, one  drivers to a faster
             ns, TT and FF met           61 um scan link, laid anew flavour: 0.312 ns
-                                        by the ECO's route         at SS on the flow's
-                                                                   extraction, not
-                                                                   judged
+                                        by the ECO's route         at SS, passed in a
+                                                                   partial sign-off
+                                                                   run
 =========== =========================== ========================== ==================
 
 The other limitations are the following.
 
 - The final stage's flavour swaps changed 11 cells after run 033's whole
-  sign-off run; DRC, LVS, equivalence and the timing groups have not judged
-  the database with them in a whole run.
+  sign-off run. Slack, electrical, equivalence, DRC and LVS passed on the
+  database with them in a partial run; no whole run has judged it.
 - DRC ran on 134 of the die's 667 windows, and 81,481 markers in 16 rules
   that stock blocks break too are not judged (run 033). ASAP7 has no LVS
   deck, so LVS traced the metal and vias to the cells' pins without

@@ -123,3 +123,59 @@ The own checks all passed (excerpts ``own_checks.txt``,
 clock report (``clk`` registers 328.9 to 398.7 ps at SS on the flow's
 extraction), the scan shift simulation (24 chains, 18,863 flops, 0
 failures) and the four-state simulation.
+
+Slew step on the routed wires
+-----------------------------
+
+The four pins are long wires whose drivers the ECO round had no reason to
+touch, and the round cannot judge wires that its own route lays later.
+The final stage therefore got a step of its own (commits ``c62b3b5`` and
+``67cc66d``): on its extraction, which read the same slews as sign-off's
+(0.336 ns at ``place21968/A`` in both), the drivers of pins over 95% of
+the limit (0.304 ns) are swapped to the next faster threshold flavour of
+the same cell, whose layout and pins are the same, in up to three passes.
+The first version wrote the database again in the extraction's session
+and lost the router's patches (the GDS shrank from 192.4 to 181.0 MB;
+extract_parasitics drops them, as run 023 found), so it was stopped
+before sign-off read it; the swaps are now listed in
+``6_final_swaps.txt`` and applied to the written database in a session of
+their own (``final_swaps.tcl``). Make was told not to remake
+``5_3_eco.odb`` (``make -o``), since the ECO stage's script had changed
+after this run only by the ``ECO_GROUTE`` switch, whose default keeps the
+commands that this run's ECO ran.
+
+On this database the step swapped 11 drivers (excerpt ``final_swaps.txt``):
+three BUFx2 repair buffers from LVT to SLVT, three scan flops from RVT to
+LVT, three hold buffers from RVT to LVT and one BUFx16f scan-enable buffer
+from RVT to SLVT. The worst slew at SS fell from 0.336 to 0.312 ns on the
+flow's extraction; the three BUFx2 at SLVT have no faster flavour and stay
+between 0.305 and 0.312 ns. Setup (+11.6 ps) and hold (+3.6 ps) on the
+same extraction did not change, and the GDS is 192.4 MB.
+
+Sign-off after the swaps
+------------------------
+
+``signoff run signoff/athabasca.toml --only
+slack,electrical,equiv,drc,lvs,routing -j 12 --out build/signoff/run033_swap``
+at commit ``67cc66d`` judged the database with the swaps (excerpt
+``signoff_swaps.txt``, read before its routing check had ended): slack
+passed all 45 items (functional setup +14.8 ps at SS, hold +3.6 ps at FF,
+as before the swaps); electrical passed all 13 of its items, worst slew
+0.312 ns at ``place21968/A`` at SS, and failed only on its pending row,
+which covered nothing any more and is removed, so ``signoff/pending`` is
+empty; equivalence (18,881 registers, 2,138 outputs), DRC and LVS passed.
+Clocks, IR drop, power, the function groups and the constraint audit were
+not run again on this database: the swaps changed no clock cell, no wire
+and no function, and those checks passed on the database before them.
+
+Unchecked
+---------
+
+- No whole sign-off run has judged the database with the swaps, and no
+  release build of a clean clone has been judged with this flow; the
+  routing check of the partial run had not ended when this was recorded.
+- The own checks ran on the database before the swaps.
+- The views (``make views``) were built from run 032's first ECO database,
+  not from this one.
+- The moved hold buffers' nets are still timed on their old extraction in
+  the ECO round.

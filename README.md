@@ -10,7 +10,7 @@ neighbouring cluster crosses it with two register stages. It is one flat
 ASAP7 block, `athabasca`, with 22 SRAM macros, planned for sign-off at
 850 MHz (revision A) and 880 MHz by timing ECO (revision B).
 
-![Final database of run 033 before the final stage's flavour swaps](runs/routed.png)
+![Final database of run 033 (before the final stage's flavour swaps, which change no wire)](runs/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -19,7 +19,9 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Revision A is **not signed off**, but it is one check short. Its RTL is
+Revision A is **not signed off**: no whole sign-off run has passed on its
+current database, though every check has passed on it or on the database
+before its last step (below). Its RTL is
 frozen at commit `c85a819` (specification, section 7.1). The flow runs at
 full size from the RTL through scan insertion, the clock trees, global and
 detailed routing, an ECO round on the routed database, fill, a slew step
@@ -50,17 +52,28 @@ final database (`make signoff` at `54f1e19`, in the same build folder,
   0.23%, clock report, scan shift of 24 chains, four-state) pass.
 
 The final stage now swaps the drivers of pins over 95% of the slew limit
-to a faster threshold flavour of the same cell, on the routed wires
-(commit `c62b3b5`): on a copy of that database 11 swaps brought the worst
-slew to 0.312 ns at SS with slack unchanged. The database with those swaps
-is the next to be judged; see Open.
+to a faster threshold flavour of the same cell, on the routed wires, and
+applies the swaps to the written database in a session of its own
+(commits `c62b3b5` and `67cc66d`): on run 033's database 11 swaps brought
+the worst slew to 0.312 ns at SS. Sign-off's groups that the swaps can
+touch were run on that database (`signoff run --only
+slack,electrical,equiv,drc,lvs,routing`): slack passes all 45 items (setup
++14.8 ps, hold +3.6 ps at FF), electrical all 13 of its own items (worst
+slew 0.312 ns at SS) and failed only on its pending row, which is removed,
+so signoff/pending is empty; equivalence, DRC and LVS pass; its routing
+check had not ended when this was written. A whole run on this database, and a
+release build from a clean clone, are still to come.
 
 Revision B's first ECO round at 1136 ps was tried on revision A's final
 database: the round's setup repair stopped in incremental global-route
 mode (GRT-0703) and ran through with a full global route after the edits
 (commit `e80096b`), from -25.2 ps (TNS -185.3 ps, 61 endpoints) to
 +10.1 ps on its estimates with 38 cells added, 78 resized, 4 moved and 2
-removed. Its route, final stage and sign-off have not run.
+removed (a trial on the database before the swaps). Built again by make on
+the database with the swaps (`make rev-b`'s first round, at `67cc66d`), the
+round's repair added 34 cells, resized 75, moved 1 and removed 2, the same
+-25.2 to +10.1 ps; its detailed route was running when this was written,
+and no round has been judged by sign-off.
 
 The table gives the targets against the measured results, with the run or
 command behind each figure.
@@ -69,7 +82,7 @@ command behind each figure.
 |---|---|---|---|
 | Core clock, revision A | 1176 ps at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF: functional setup +14.8 ps at SS, output setup +9.3 ps (`launch2_data[135]`) | run 033, `make signoff` |
 | Hold | no negative slack at any corner | +15.4 ps at SS, +11.4 ps at TT, +3.6 ps at FF, both modes; recovery and removal met | run 033, `make signoff` |
-| Core clock, revision B | 1136 ps | first ECO round tried on revision A's final database: -25.2 ps (TNS -185.3 ps) to +10.1 ps on its estimates, 38 cells added, 78 resized, 4 moved, 2 removed; its route and sign-off have not run | run 033 (trial) |
+| Core clock, revision B | 1136 ps | first ECO round on revision A's final database: -25.2 ps (TNS -185.3 ps) to +10.1 ps on its estimates, 34 cells added, 75 resized, 1 moved, 2 removed (112 of about 93,900 instances, 0.12%); not routed to the end or judged | run 033 |
 | Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 | run 033, `make signoff` |
 | Launch latency, resident task | at most 8 cycles | 6 | run 033, `make signoff` |
 | Standard cells | planned 77,713 (first estimate about 50,000), ceiling 100,000 | 77,691 in the synthesized netlist that sign-off reads (77,713 at the RTL freeze, run 004); 93,939 in the final database besides fillers, 9,471 tap cells and the macros, 6,122 of them hold buffers | run 033 |
@@ -82,16 +95,17 @@ command behind each figure.
 | SLVT share of cells | at most 35% | 0.23% (213 of 93,939 cells) | run 033, `slvt_share.py` |
 | Four-state after reset | no unknown control output | pass | run 033, `four_state.sh` |
 | Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps of the mean | clock-pin slew at most 50.6 ps at TT; port registers within 36.6 ps of the mean at SS, 33.2 ps at TT, 33.0 ps at FF; `clk` mean insertion 332.6 ps at SS, 248.9 ps at TT, 203.0 ps at FF | run 033, `make signoff` |
-| Slew and capacitance | Liberty's limits (0.32 ns) | 4 pins over 0.32 ns at SS, worst 0.336 ns; TT, FF and capacitance met. With the final stage's flavour swaps, 0.312 ns at SS on the flow's extraction, not yet judged by sign-off | run 033 |
-| Sign-off checks | `signoff` | SIGNOFF FAIL: 25 passed, electrical open (above), slack and clocks failed only on stale pending rows (now removed); DRC clean (81,481 markers in the rules that stock blocks break too, not judged), LVS and routing clean | run 033, `make signoff` at `54f1e19` |
+| Slew and capacitance | Liberty's limits (0.32 ns) | worst 0.312 ns at SS after the final stage's flavour swaps, TT, FF and capacitance met (before the swaps: 4 pins over, worst 0.336 ns) | run 033, `signoff --only slack,electrical,equiv,drc,lvs,routing` |
+| Sign-off checks | `signoff` | whole run before the swaps: SIGNOFF FAIL, 25 passed, electrical open (4 slew pins), slack and clocks failed only on stale pending rows (removed); DRC clean (81,481 markers in the rules that stock blocks break too, not judged), LVS and routing clean. After the swaps: slack, electrical, equiv, DRC and LVS pass (partial run); no whole run yet | run 033, `make signoff` at `54f1e19` and `signoff --only` at `67cc66d` |
 
 ## Open
 
-- Sign-off of revision A: electrical (4 slew pins in run 033, in
-  signoff/pending). The final stage's flavour swaps answer them on the
-  flow's extraction; the database with the swaps has not had a whole
-  sign-off run, and no release build of a clean clone has been judged at
-  this flow.
+- Sign-off of revision A: no whole run has passed. The database with the
+  final stage's flavour swaps passed the groups that the swaps can touch
+  (slack, electrical, equiv, DRC, LVS; routing not yet read) in a partial
+  run, and has not had a whole run; clocks, IR drop, power and the rest
+  were last judged before the swaps. No release build of a clean clone has
+  been judged at this flow.
 - A build from the RTL to GDS takes about 4 h 50 min (3 h 06 min to the
   first routed database, then the ECO round with its full detailed route
   of 1 h 22 min, the final stage and the GDS), and the whole sign-off run
@@ -110,7 +124,8 @@ command behind each figure.
 - The ECO's repair reads the first route's extraction, and its own route
   lays every wire anew: 4 long nets that it read under 0.288 ns came out
   over 0.32 ns (run 033). The final stage's flavour swaps cannot lift a
-  BUFx2 already at SLVT (three remain between 0.305 and 0.312 ns).
+  BUFx2 already at SLVT (three remain between 0.305 and 0.312 ns); a
+  larger miss there would need a sized driver and a route.
 - The tree's mean insertion delay, 332.6 ps at SS routed (run 033), is
   above the 300 ps aimed at, and the tree stage places 5,274 hold buffers
   (run 019: 2,709), most of the increase on scan inputs under different
