@@ -168,6 +168,25 @@ Clocks, IR drop, power, the function groups and the constraint audit were
 not run again on this database: the swaps changed no clock cell, no wire
 and no function, and those checks passed on the database before them.
 
+Revision B, round 1
+-------------------
+
+Revision B's first round (``flow/rev_b.mk``, ECO stage with
+``ECO_CLOCK=0`` at the 880 MHz flow constraints) was tried on revision A's
+final database before the swaps: its setup repair stopped with GRT-0703
+(no segment of the routing connects to the pin position) in the
+incremental global-route mode that revision A's round uses, once with and
+once without the hold-buffer moves. With ``ECO_GROUTE=full`` (commit
+``e80096b``), which leaves the incremental mode out and routes every net
+globally after the edits, the repair ran through. Built by make on the
+database with the swaps (excerpt ``revb_round1_eco.txt``): setup -25.2 ps
+(TNS -185.3 ps, 61 endpoints) to +10.1 ps on its estimates, hold +8.7 ps,
+no slew miss; 34 cells added, 75 resized (74 of them threshold swaps), 1
+moved and 2 removed, 112 of the frozen database's instances (0.12%); the
+full global route ended without overflow. Its detailed route was stopped
+after two minutes, since it would have outlived the session; the repaired
+database and its guides are in ``build/athabasca_880/r1``.
+
 Unchecked
 ---------
 
