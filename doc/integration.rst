@@ -426,8 +426,8 @@ electrical  slew over 0.32 ns on 4      three BUFx2 repair buffers final stage s
 The other limitations are the following.
 
 - The final stage's flavour swaps changed 11 cells after run 033's whole
-  sign-off run. Slack, electrical, equivalence, DRC and LVS passed on the
-  database with them in a partial run; no whole run has judged it.
+  sign-off run. Slack, electrical, equivalence, DRC, LVS and routing passed
+  on the database with them in a partial run; no whole run has judged it.
 - DRC ran on 134 of the die's 667 windows, and 81,481 markers in 16 rules
   that stock blocks break too are not judged (run 033). ASAP7 has no LVS
   deck, so LVS traced the metal and vias to the cells' pins without

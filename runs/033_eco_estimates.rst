@@ -158,12 +158,14 @@ Sign-off after the swaps
 ``signoff run signoff/athabasca.toml --only
 slack,electrical,equiv,drc,lvs,routing -j 12 --out build/signoff/run033_swap``
 at commit ``67cc66d`` judged the database with the swaps (excerpt
-``signoff_swaps.txt``, read before its routing check had ended): slack
+``signoff_swaps.txt``; SIGNOFF FAIL, 5 passed, failed: electrical, after
+2,643 s): slack
 passed all 45 items (functional setup +14.8 ps at SS, hold +3.6 ps at FF,
 as before the swaps); electrical passed all 13 of its items, worst slew
 0.312 ns at ``place21968/A`` at SS, and failed only on its pending row,
 which covered nothing any more and is removed, so ``signoff/pending`` is
-empty; equivalence (18,881 registers, 2,138 outputs), DRC and LVS passed.
+empty; equivalence (18,881 registers, 2,138 outputs), DRC, LVS and
+routing passed.
 Clocks, IR drop, power, the function groups and the constraint audit were
 not run again on this database: the swaps changed no clock cell, no wire
 and no function, and those checks passed on the database before them.
@@ -191,8 +193,7 @@ Unchecked
 ---------
 
 - No whole sign-off run has judged the database with the swaps, and no
-  release build of a clean clone has been judged with this flow; the
-  routing check of the partial run had not ended when this was recorded.
+  release build of a clean clone has been judged with this flow.
 - The own checks ran on the database before the swaps.
 - The views (``make views``) were built from run 032's first ECO database,
   not from this one.

@@ -60,8 +60,9 @@ touch were run on that database (`signoff run --only
 slack,electrical,equiv,drc,lvs,routing`): slack passes all 45 items (setup
 +14.8 ps, hold +3.6 ps at FF), electrical all 13 of its own items (worst
 slew 0.312 ns at SS) and failed only on its pending row, which is removed,
-so signoff/pending is empty; equivalence, DRC and LVS pass; its routing
-check had not ended when this was written. A whole run on this database, and a
+so signoff/pending is empty; equivalence, DRC, LVS and routing pass. The
+run's verdict was SIGNOFF FAIL (5 passed; failed: electrical, on that row
+alone). A whole run on this database, and a
 release build from a clean clone, are still to come.
 
 Revision B's first ECO round at 1136 ps was tried on revision A's final
@@ -96,13 +97,13 @@ command behind each figure.
 | Four-state after reset | no unknown control output | pass | run 033, `four_state.sh` |
 | Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps of the mean | clock-pin slew at most 50.6 ps at TT; port registers within 36.6 ps of the mean at SS, 33.2 ps at TT, 33.0 ps at FF; `clk` mean insertion 332.6 ps at SS, 248.9 ps at TT, 203.0 ps at FF | run 033, `make signoff` |
 | Slew and capacitance | Liberty's limits (0.32 ns) | worst 0.312 ns at SS after the final stage's flavour swaps, TT, FF and capacitance met (before the swaps: 4 pins over, worst 0.336 ns) | run 033, `signoff --only slack,electrical,equiv,drc,lvs,routing` |
-| Sign-off checks | `signoff` | whole run before the swaps: SIGNOFF FAIL, 25 passed, electrical open (4 slew pins), slack and clocks failed only on stale pending rows (removed); DRC clean (81,481 markers in the rules that stock blocks break too, not judged), LVS and routing clean. After the swaps: slack, electrical, equiv, DRC and LVS pass (partial run); no whole run yet | run 033, `make signoff` at `54f1e19` and `signoff --only` at `67cc66d` |
+| Sign-off checks | `signoff` | whole run before the swaps: SIGNOFF FAIL, 25 passed, electrical open (4 slew pins), slack and clocks failed only on stale pending rows (removed); DRC clean (81,481 markers in the rules that stock blocks break too, not judged), LVS and routing clean. After the swaps: slack, electrical, equiv, DRC, LVS and routing pass (partial run, electrical failing only on its stale pending row); no whole run yet | run 033, `make signoff` at `54f1e19` and `signoff --only` at `67cc66d` |
 
 ## Open
 
 - Sign-off of revision A: no whole run has passed. The database with the
   final stage's flavour swaps passed the groups that the swaps can touch
-  (slack, electrical, equiv, DRC, LVS; routing not yet read) in a partial
+  (slack, electrical, equiv, DRC, LVS, routing) in a partial
   run, and has not had a whole run; clocks, IR drop, power and the rest
   were last judged before the swaps. No release build of a clean clone has
   been judged at this flow.
