@@ -36,4 +36,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 033,eco_estimates,ECO round detailed route (clean),,,,0,0,
 033,eco_estimates,final stage after the ECO round (own extraction),11.6,0.0,3.6,,0,
 033,eco_estimates,whole sign-off run of the final database (make signoff; electrical open),9.3,0.0,3.6,0,0,14104.0
-033,eco_estimates,final stage with flavour swaps (signoff --only slack electrical equiv drc lvs routing),14.8,0.0,3.6,0,0,
+033,eco_estimates,final stage with flavour swaps (signoff --only slack electrical equiv drc lvs routing),9.3,0.0,3.6,0,0,
