@@ -73,8 +73,9 @@ mode (GRT-0703) and ran through with a full global route after the edits
 removed (a trial on the database before the swaps). Built again by make on
 the database with the swaps (`make rev-b`'s first round, at `67cc66d`), the
 round's repair added 34 cells, resized 75, moved 1 and removed 2, the same
--25.2 to +10.1 ps; its detailed route was running when this was written,
-and no round has been judged by sign-off.
+-25.2 to +10.1 ps, and its full global route ended without overflow; its
+detailed route was stopped after two minutes, before the session's end, and
+no round has been judged by sign-off.
 
 The table gives the targets against the measured results, with the run or
 command behind each figure.
