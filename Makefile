@@ -62,10 +62,9 @@ $(eval $(call input_sum,resize,$(FLOW_SCRIPTS)/resize.tcl $(TIMED_DEPS),PLACE_TI
 $(eval $(call input_sum,detail_place,$(FLOW_SCRIPTS)/detail_place.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,cts,$(FLOW_SCRIPTS)/cts.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,shift_repair,$(FLOW_SCRIPTS)/shift_repair.tcl $(STAGE_DEPS) $(SHIFT_SDC)))
-$(eval $(call input_sum,global_route,$(FLOW_SCRIPTS)/global_route.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,global_route,$(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/clock_eco.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl $(TIMED_DEPS)))
-$(eval $(call input_sum,eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_eco.tcl $(TIMED_DEPS)))
-$(eval $(call input_sum,eco_route,$(FLOW_SCRIPTS)/eco_route.tcl $(TIMED_DEPS)))
+$(eval $(call input_sum,eco,$(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/final_swaps.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,extract,$(FLOW_SCRIPTS)/extract.tcl $(STAGE_DEPS)))
 $(eval $(call input_sum,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/final_swaps.tcl $(TIMED_DEPS)))
 
@@ -166,19 +165,24 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(SUMS)/global_route.sum
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SUMS)/detail_route.sum
 	$(ROUTE_ENV) $(ROUTER) -log $(BUILD_DIR)/logs/5_2_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
-# Timing ECO on the routed database: repair on extracted parasitics in one
-# session, then the detailed route from its guides in another. The repair
-# reads the routed database's extraction from a session of its own, since
-# extract_parasitics drops the router's patches from the database it reads
-# (run 023).
+# Timing ECO on the routed database: a threshold-flavour round
+# (eco_swap.tcl) on the routed database's extraction, read in a session of
+# its own, since extract_parasitics drops the router's patches from the
+# database it reads (run 023). The round changes only threshold flavours,
+# whose cells have the same layout and pins, so no wire is routed again;
+# its list of swaps is applied to the routed database by final_swaps.tcl.
+# A second detailed route of the whole die (1 h 22 min in run 033) laid
+# every wire anew and moved the slack that its repair had read (run 034).
 $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb $(SUMS)/extract.sum
 	$(STAGE_ENV) EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_extract.log $(FLOW_SCRIPTS)/extract.tcl
 
-$(BUILD_DIR)/5_3_eco_place.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef $(SUMS)/eco.sum
-	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco.log $(FLOW_SCRIPTS)/eco.tcl
+$(BUILD_DIR)/5_3_eco_swaps.txt: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef $(SUMS)/eco.sum
+	$(ROUTE_ENV) ECO_DB=$(BUILD_DIR)/5_2_route.odb ECO_SPEF=$(BUILD_DIR)/5_2_route.spef ECO_OUT=$(BUILD_DIR)/5_3_eco \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco_swap.log $(FLOW_SCRIPTS)/eco_swap.tcl
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco_place.odb $(SUMS)/eco_route.sum
-	$(ROUTE_ENV) $(ROUTER) -log $(BUILD_DIR)/logs/5_3_eco_route.log $(FLOW_SCRIPTS)/eco_route.tcl
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco_swaps.txt
+	$(STAGE_ENV) SWAP_IN=$(BUILD_DIR)/5_2_route.odb SWAP_LIST=$< SWAP_OUT=$(BUILD_DIR)/5_3_eco \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco_apply.log $(FLOW_SCRIPTS)/final_swaps.tcl
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_eco.odb $(SUMS)/final.sum
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log $(FLOW_SCRIPTS)/final.tcl
@@ -225,7 +229,7 @@ clock-report-final: $(BUILD_DIR)/6_final.odb
 signoff: signoff-a signoff-b
 signoff-a: $(BUILD_DIR)/6_final.gds
 	bash scripts/signoff.sh a
-signoff-b: signoff-a
+signoff-b: $(BUILD_DIR)/6_final.gds
 	bash scripts/rev_b.sh
 	bash scripts/signoff.sh b
 

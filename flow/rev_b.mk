@@ -11,7 +11,7 @@
 #
 # A round's repair reads the extraction of the database it starts from (the
 # final stage's, for each corner) and the 880 MHz flow constraints. Rounds
-# that added and moved cells (the ECO stage, eco.tcl, with a full global
+# that added and moved cells (the former ECO stage, with a full global
 # route and a detailed route of every net) read setup -15.4 ps after their
 # route where their estimates had read +10.1 ps (run 034): the router lays
 # every net anew, so a round's estimates do not hold after it.

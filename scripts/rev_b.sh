@@ -11,6 +11,11 @@
 # round before is kept), or after REVB_MAX_ROUNDS rounds. The kept round
 # becomes build/athabasca_880/6_final.* and its GDS (make rev-b).
 #
+# A round whose own extraction (the final stage's, for each corner) meets
+# setup and hold is the last round: its sign-off run is the whole run that
+# follows (scripts/signoff.sh b), so the partial run is not made for it.
+# Its row then says 'whole run' in place of a verdict.
+#
 # The table of rounds goes to build/athabasca_880/rounds.csv: round,
 # verdict of the partial run, setup and hold worst slack (ns), and the
 # failing items of each judged check.
@@ -29,6 +34,20 @@ kept=0
 for n in $(seq 1 "$max"); do
   echo "==== round $n: ECO, route, fill and extraction"
   make --no-print-directory "$dir/r$n/6_final.odb" || { echo "round $n: build failed"; exit 1; }
+  log=$dir/r$n/logs/6_final.log
+  setup=$(grep '^worst slack max' "$log" | tail -1 | awk '{print $4}')
+  hold=$(grep '^worst slack min' "$log" | tail -1 | awk '{print $4}')
+  if [[ -z $setup || -z $hold ]]; then
+    echo "round $n: the final stage's log $log gives no worst slack"
+    exit 1
+  fi
+  echo "round $n: the final stage's extraction reads setup $setup ps, hold $hold ps"
+  if awk -v s="$setup" -v h="$hold" 'BEGIN {exit !(s >= 0 && h >= 0)}'; then
+    echo "$n,whole run,$(awk -v s="$setup" 'BEGIN {print s / 1000}'),$(awk -v h="$hold" 'BEGIN {print h / 1000}')," >> "$table"
+    kept=$n
+    echo "round $n: setup and hold met on its own extraction; the whole run judges it"
+    break
+  fi
   out=build/signoff/athabasca_880_r$n
   echo "==== round $n: sign-off's logic and timing groups"
   signoff run signoff/athabasca_880.toml --only logic,timing \

@@ -62,7 +62,11 @@ step outline   openroad -python -no_splash -exit scripts/check_floorplan.py \
                  --floorplan build/athabasca/2_floorplan.odb --placed $build/6_final.odb --chains
 step slvt      openroad -python -no_splash -exit scripts/slvt_share.py $build/6_final.odb
 # shellcheck disable=SC2086
-step clocks    make --no-print-directory ${SIGNOFF_MAKE_ARGS:-} $clock_target
+# The database was judged above, so make is told not to remake it (-o):
+# with both revisions judged side by side, a second make that evaluated
+# the stages' input sums could race the first.
+step clocks    make --no-print-directory -o $build/6_final.odb -o $build/6_final.spef \
+                 ${SIGNOFF_MAKE_ARGS:-} $clock_target
 step scan      env NETLIST=$build/6_final.v CHAINS=build/athabasca/reports/scan_chains.txt \
                  SCAN_SHIFT_BUILD=build/scan_shift_$revision bash scripts/scan_shift.sh
 step four      env FOUR_STATE_BUILD=build/four_state_$revision bash scripts/four_state.sh

@@ -1,8 +1,9 @@
 # ============================================================================
-# clock_eco.tcl : clock driver sizing on the routed database
+# clock_eco.tcl : clock driver sizing ahead of the detailed route
 # ============================================================================
-# Sourced by eco.tcl once the extraction is read for each corner. On run
-# 029's routed database the tree stage's gate copies set the clock misses
+# Sourced by the global-route stage (global_route.tcl) on its estimates,
+# ahead of its repairs, with a tighter slew bound; until run 035 by the ECO
+# stage on the routed database's extraction. On run 029's routed database the tree stage's gate copies set the clock misses
 # at sign-off: nine copies sized down to ICGx1 drove their 16 registers
 # with 333 ps of slew at SS, and the copies that took a slot's outlying
 # registers (up to 100 um across) clocked them up to 490 ps, against a

@@ -50,7 +50,8 @@ utl::report "Global route done after [expr {[clock seconds] - $start}] s"
 # that legalization had moved driving 28 fF, which cost 176 ps of setup at
 # sign-off. The rounds stop once the estimates show every slew and
 # capacitance within 90% of its limit, setup at least +20 ps at SS and no
-# hold miss at SS or FF. Fanout is left to repair_design, since OpenSTA's
+# hold miss at SS or FF, with and without the ports' hold margin below.
+# Fanout is left to repair_design, since OpenSTA's
 # fanout checks crashed this stage (signal 11 in CheckFanouts, run 029).
 # The flow's constraints leave scan_en free, so the shift paths are held
 # here at the functional clock; the shift mode's own removal checks are
@@ -58,6 +59,42 @@ utl::report "Global route done after [expr {[clock seconds] - $start}] s"
 #
 # The constraints are read again once parasitics exist, because the port
 # budgets are measured from the mean clock arrival at that moment.
+#
+# The database that this stage hands on is routed once and then only
+# changes threshold flavours (the ECO stage, eco_swap.tcl), so what the
+# detailed route moves must be left as margin here. On run 033's first
+# route, read with its extraction (run 034's trial), three classes moved
+# against this stage's estimates:
+#   - hold from input ports: every hold path under +8.3 ps at FF began at
+#     a port, and scan_in[1] to a FIFO flop's scan input went from +15 ps
+#     here to -1.7 ps. Such a path shares no clock path with its launch:
+#     its budget is taken from the mean clock arrival, and the detailed
+#     route moved the capture register's clock to 30.4 ps after the mean.
+#     The hold repair therefore sees the ports' minimum input delays
+#     port_hold_extra earlier than the constraints give.
+#   - slew: 44 drivers (BUFx2 repair buffers on wires of about 150 um)
+#     went from under this stage's 256 ps bound to over 304 ps, the worst
+#     to 321.5 ps against the kit's 320 ps limit. The slew margin is
+#     30% of the limit (224 ps).
+#   - clock-pin slew: a BUFx8 leaf driving 30 registers read 73.5 ps at SS
+#     (61.4 ps at TT, over sign-off's 60 ps). The clock drivers are sized
+#     here (clock_eco.tcl) before any repair, to a bound of 58 ps at SS
+#     rather than the 64 ps used on extracted wires.
+set port_hold_extra 12.0
+proc port_hold_pessimism {} {
+  foreach name {task_inputs launch_inputs l2_inputs scan_core_inputs outside outside_apb apb_inputs} {
+    if {![info exists ::$name]} {
+      utl::error FLW 501 "the constraints define no $name, which the hold margin on ports needs"
+    }
+  }
+  set extra [expr {-$::port_hold_extra}]
+  foreach ports [list $::task_inputs $::launch_inputs $::l2_inputs [get_ports tex_in[*]] $::scan_core_inputs] {
+    set_input_delay {*}$::outside -min $extra $ports
+  }
+  foreach ports [list $::apb_inputs [get_ports {scan_in[23]}]] {
+    set_input_delay {*}$::outside_apb -min $extra $ports
+  }
+}
 proc stage_figures {} {
   return [dict create \
     setup      [expr {[sta::worst_slack_cmd max] * 1e12}] \
@@ -72,16 +109,25 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 utl::report "Before repair: [stage_figures]"
 
+source $::env(FLOW_SCRIPTS)/clock_eco.tcl
+set clock_eco_slew 58.0
+clock_eco
+read_sdc $::env(SDC_FILE)
+utl::report "After the clock drivers: [stage_figures]"
+
 # The flow's constraints hold test_mode at 0, and the resizer passes over
 # nets with a constant on them: in run 029 the reset bypass's select nets
 # reached sign-off with 0.41 ns of slew at SS (sign-off judges slew
 # whatever the constant). test_mode is freed for the electrical repair only.
 for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 30 -cap_margin 20
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 20 -repair_tns 100
+  port_hold_pessimism
+  utl::report "Round $round with the hold margin on ports: [stage_figures]"
   repair_timing -hold  -hold_margin  15 -max_buffer_percent 10
+  read_sdc $::env(SDC_FILE)
 
   global_route -start_incremental
   detailed_placement
@@ -91,7 +137,11 @@ for {set round 1} {$round <= 3} {incr round} {
   read_sdc $::env(SDC_FILE)
   set figures [stage_figures]
   utl::report "Round $round after [expr {[clock seconds] - $start}] s: $figures"
-  if {[dict get $figures setup] >= 20.0 && [dict get $figures hold] >= 0.0 &&
+  port_hold_pessimism
+  set port_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  read_sdc $::env(SDC_FILE)
+  utl::report "Round $round: hold [format %.1f $port_hold] ps with the ports' margin"
+  if {[dict get $figures setup] >= 20.0 && [dict get $figures hold] >= 0.0 && $port_hold >= 0.0 &&
       [dict get $figures slew] == 0 && [dict get $figures cap] == 0 &&
       [dict get $figures slew_ratio] >= 0.1 && [dict get $figures cap_ratio] >= 0.1} {
     break

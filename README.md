@@ -165,7 +165,7 @@ again. The whole sign-off run took 1 h 49 min at `-j 12` (run 033) and
 2 h 00 min at `-j 6` (run 034). `SIGNOFF_JOBS` sets the cores of
 `scripts/signoff.sh`, so that both revisions can be judged side by side.
 
-    make build/athabasca/5_3_eco_place.odb   # the ECO's repair, before its route
+    make build/athabasca/5_3_eco_swaps.txt   # the ECO round's list of threshold swaps on the first route
     make views         # hand-off views of revision A (flow/views.mk)
     make views-880     # hand-off views of revision B
     make check-views   # outline, corners, pins and clock-to-output order of the views (check-views-880 for B)
