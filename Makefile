@@ -221,9 +221,11 @@ clock-report-final: $(BUILD_DIR)/6_final.odb
 # ----------------------------------------------------------------------------
 # signoff-a: revision A from the sources to GDS, its whole sign-off and the
 # project's own checks. signoff-b: revision B's ECO rounds on revision A's
-# final database (scripts/rev_b.sh, each round judged by sign-off's logic
-# and timing groups), then the whole 880 MHz sign-off and the own checks on
-# the kept round. signoff: both, A first. Each renews its rows of
+# final database (scripts/rev_b.sh, each round but the last judged by
+# sign-off's logic and timing groups), then the whole 880 MHz sign-off and
+# the own checks on the kept round. signoff: both; both need only revision
+# A's GDS, so 'SIGNOFF_JOBS=7 make -j2 signoff' judges them side by side
+# (about 2 h each at -j 6 or 7, run 034). Each renews its rows of
 # runs/signoff.csv (--record) unless SIGNOFF_ARGS is set.
 .PHONY: signoff-a signoff-b
 signoff: signoff-a signoff-b

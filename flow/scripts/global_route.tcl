@@ -109,9 +109,22 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 utl::report "Before repair: [stage_figures]"
 
+# The sizing replaces cells outside the resizer, so the global route is
+# opened for it and the changed nets are routed again. The estimator keeps
+# those nets on its list of invalid parasitics, which only the placement
+# estimate empties; with it still full the repair stops with EST-0104
+# (inconsistent parasitics state; run 035's first two attempts, and a
+# probe on the platform's gcd that stopped the same way without the
+# placement estimate and repaired with it). The global-route estimate then
+# replaces the placement one for every net.
 source $::env(FLOW_SCRIPTS)/clock_eco.tcl
 set clock_eco_slew 58.0
+global_route -start_incremental
 clock_eco
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_clock.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 utl::report "After the clock drivers: [stage_figures]"
 
