@@ -42,3 +42,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 034,threshold_rounds,whole sign-off revision A (make signoff-a; SIGNOFF PASS),9.3,0.0,3.6,0,0,14104.0
 034,threshold_rounds,revision B round 1 threshold swaps (own extraction),8.3,0.0,3.6,,,
 034,threshold_rounds,whole sign-off revision B (signoff.sh b; SIGNOFF PASS),6.0,0.0,3.6,0,0,14104.0
+035,release_clean_clone,whole sign-off revision A (make signoff; SIGNOFF FAIL: slack removal shift, slew 2 pins),12.2,0.0,-14.5,0,0,14191.1
+035,release_clean_clone,whole sign-off revision B (make signoff; SIGNOFF FAIL: slack removal shift, slew 2 pins),8.3,0.0,-14.5,0,0,14191.1

@@ -19,6 +19,17 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+Release 1.0 is **open**. The first `make signoff` from a clean clone (run
+035, commit `f2a415b`, `SIGNOFF_JOBS=7 make -j2 signoff`, a flow that
+routes once: RTL to GDS in 3 h 34 min) gives SIGNOFF FAIL for both
+revisions: removal in shift mode from `rst_n` to the clk reset
+synchronizer misses by 10.9 ps at TT and 14.5 ps at FF, and two long
+`tex_out` wires driven by BUFx2 in SL read 0.3252 and 0.3206 ns of slew at
+SS against 0.32. Everything else passes (setup +12.2 ps for A, +8.3 ps for
+B). Causes and next steps are in run 035's record; runs/signoff.csv holds
+that run's figures. The signed-off databases below come from a kept build
+folder and are not rebuilt by the current flow.
+
 Revision A is **signed off** at 850 MHz on the kept build folder's
 database: the whole `signoff` run gives SIGNOFF PASS for `athabasca` (28
 passed, run 034, `make signoff-a` at commit `c054641`, 7,230 s at `-j 6`),
@@ -84,10 +95,18 @@ command behind each figure.
 | Slew and capacitance | Liberty's limits (0.32 ns) | worst 0.3121 ns at SS on both revisions (`place21968/A`), TT, FF and capacitance met | run 034, both runs |
 | DRC, LVS | `signoff` | DRC clean (81,481 markers in the rules that stock blocks break too, not judged), LVS and routing clean, both revisions | run 034, both runs |
 | Hand-off views | built by make, never committed | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes for each revision; `make check-views` and `check-views-880` pass | run 034 |
-| Release 1.0 | one `make signoff` from a clean clone | not run (see Open) | |
+| Release 1.0 | one `make signoff` from a clean clone | SIGNOFF FAIL on both revisions: shift-mode removal -14.5 ps at FF, slew 0.3252 ns on two pins (see Open) | run 035 at `f2a415b` |
 
 ## Open
 
+- Release 1.0 (run 035): shift-mode removal from `rst_n` is judged only by
+  the shift-mode repair after the tree, since the functional constraints
+  hold no removal check from the reset ports; the route moved it from at
+  least +12.0 ps to -14.5 ps at FF. Long two-pin `tex_out` wires read 29%
+  to 44% more slew on extraction than on the placement estimate, past the
+  30% margin. Neither fix has been tried. CI passed in 27 min 56 s at nice
+  19 beside the 14-thread detailed route of run 035, so its 20-minute
+  budget was not measured on a free machine (17 min 39 s before).
 - Release 1.0: no `make signoff` from a clean clone has been judged at this
   flow. Revision A's build from the RTL to GDS takes about 4 h 50 min (3 h
   06 min to the first routed database, then the ECO round with its second
