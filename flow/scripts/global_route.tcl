@@ -75,12 +75,29 @@ utl::report "Global route done after [expr {[clock seconds] - $start}] s"
 #   - slew: 44 drivers (BUFx2 repair buffers on wires of about 150 um)
 #     went from under this stage's 256 ps bound to over 304 ps, the worst
 #     to 321.5 ps against the kit's 320 ps limit. The slew margin is
-#     30% of the limit (224 ps).
+#     30% of the limit (224 ps). That margin did not cover the longest
+#     wires: in run 035 two tex_out wires of about 150 um between BUFx2
+#     repair buffers read 225 and 248 ps here and 325 and 321 ps in
+#     sign-off's extraction at SS (+44% and +29%). The error grows with the
+#     wire's resistance times its capacitance, so with the length square;
+#     the electrical repair therefore also bounds every wire to
+#     max_wire_length (100 um), which leaves such a wire under half of
+#     that RC product.
+#   - removal from the reset ports: the functional constraints set hold
+#     from rst_n and presetn false, so only the shift-mode repair after
+#     the tree (margin 10 ps on placement estimates, +12.0 ps there in run
+#     035) judged u_clk_reset.stage1/RESETN, and sign-off read -14.5 ps at
+#     FF after the route (26.5 ps moved; the capture leaf came 64.7 ps
+#     after the reference register). The hold repair here times those
+#     ports' hold too, with their minimum input delays reset_hold_extra
+#     earlier than the constraints give.
 #   - clock-pin slew: a BUFx8 leaf driving 30 registers read 73.5 ps at SS
 #     (61.4 ps at TT, over sign-off's 60 ps). The clock drivers are sized
 #     here (clock_eco.tcl) before any repair, to a bound of 58 ps at SS
 #     rather than the 64 ps used on extracted wires.
-set port_hold_extra 12.0
+set port_hold_extra  12.0
+set reset_hold_extra 25.0
+set max_wire_length 100
 proc port_hold_pessimism {} {
   foreach name {task_inputs launch_inputs l2_inputs scan_core_inputs outside outside_apb apb_inputs} {
     if {![info exists ::$name]} {
@@ -94,6 +111,12 @@ proc port_hold_pessimism {} {
   foreach ports [list $::apb_inputs [get_ports {scan_in[23]}]] {
     set_input_delay {*}$::outside_apb -min $extra $ports
   }
+  # OpenSTA has no reset_path; unset_path_exceptions lifts the reset
+  # ports' hold false path until read_sdc sets it again.
+  unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+  set reset_extra [expr {-$::reset_hold_extra}]
+  set_input_delay {*}$::outside     -min $reset_extra [get_ports rst_n]
+  set_input_delay {*}$::outside_apb -min $reset_extra [get_ports presetn]
 }
 proc stage_figures {} {
   return [dict create \
@@ -134,7 +157,7 @@ utl::report "After the clock drivers: [stage_figures]"
 # whatever the constant). test_mode is freed for the electrical repair only.
 for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 30 -cap_margin 20
+  repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 20 -repair_tns 100
   port_hold_pessimism
