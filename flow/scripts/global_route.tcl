@@ -29,6 +29,29 @@ set_global_routing_layer_adjustment M2-M7 0.10
 set_global_routing_layer_adjustment M2    0.55
 set_global_routing_layer_adjustment M3    0.40
 
+# Wire-length repair, before the first route
+# ----------------------------------------------------------------------------
+# In run 035 two tex_out wires of about 150 um between BUFx2 repair buffers
+# read 225 and 248 ps of slew on this stage's estimates and 325 and 321 ps
+# in sign-off's extraction at SS (+44% and +29%, past the 30% slew margin
+# of the repair rounds below). The error grows with the wire's resistance
+# times its capacitance, so with the length squared; every wire is
+# therefore bounded to max_wire_length (100 um), which leaves such a wire
+# under half of that RC product. The bound is applied here, on placement
+# estimates: in the rounds, on global-route parasitics, each buffer that
+# the length repair inserted set off an incremental global route of the
+# whole design (FastRouteCore::getOverflow2Dmaze under
+# Resizer::resizeToTargetSlew), and the first repair had not reported its
+# first tenth of the nets after 30 minutes (run 036's first attempt).
+set max_wire_length 100
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+estimate_parasitics -placement
+utl::report "Wire-length repair done after [expr {[clock seconds] - $start}] s"
+
 pin_access
 global_route \
   -congestion_iterations  50 \
@@ -75,14 +98,9 @@ utl::report "Global route done after [expr {[clock seconds] - $start}] s"
 #   - slew: 44 drivers (BUFx2 repair buffers on wires of about 150 um)
 #     went from under this stage's 256 ps bound to over 304 ps, the worst
 #     to 321.5 ps against the kit's 320 ps limit. The slew margin is
-#     30% of the limit (224 ps). That margin did not cover the longest
-#     wires: in run 035 two tex_out wires of about 150 um between BUFx2
-#     repair buffers read 225 and 248 ps here and 325 and 321 ps in
-#     sign-off's extraction at SS (+44% and +29%). The error grows with the
-#     wire's resistance times its capacitance, so with the length square;
-#     the electrical repair therefore also bounds every wire to
-#     max_wire_length (100 um), which leaves such a wire under half of
-#     that RC product.
+#     30% of the limit (224 ps); the longest wires, whose error that
+#     margin did not cover in run 035, are bounded before the first route
+#     (above).
 #   - removal from the reset ports: the functional constraints set hold
 #     from rst_n and presetn false, so only the shift-mode repair after
 #     the tree (margin 10 ps on placement estimates, +12.0 ps there in run
@@ -97,7 +115,6 @@ utl::report "Global route done after [expr {[clock seconds] - $start}] s"
 #     rather than the 64 ps used on extracted wires.
 set port_hold_extra  12.0
 set reset_hold_extra 25.0
-set max_wire_length 100
 proc port_hold_pessimism {} {
   foreach name {task_inputs launch_inputs l2_inputs scan_core_inputs outside outside_apb apb_inputs} {
     if {![info exists ::$name]} {
@@ -157,7 +174,7 @@ utl::report "After the clock drivers: [stage_figures]"
 # whatever the constant). test_mode is freed for the electrical repair only.
 for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
+  repair_design -slew_margin 30 -cap_margin 20
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 20 -repair_tns 100
   port_hold_pessimism
