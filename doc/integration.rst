@@ -16,8 +16,8 @@ budgets are derived in the specification.
 
 Revision A is signed off: the whole sign-off run on its final database
 gives SIGNOFF PASS (run 034). Revision B is signed off at 880 MHz too
-(SIGNOFF PASS for ``athabasca-880``, run 034). No release build from a clean
-clone has been judged yet (section 10).
+(SIGNOFF PASS for ``athabasca-880``, run 034). Both come from a kept build
+folder; the release build from a clean clone is still open (section 10).
 
 The main figures of the block are listed in the following table.
 
@@ -421,10 +421,15 @@ rounds is in run 034's record.
 10 Known limitations
 ====================
 
-Both databases come from one kept build folder. No ``make signoff`` from a
-clean clone has been judged yet: revision A's build to GDS takes about
-4 h 50 min, with two full detailed routes, and its whole sign-off run 2 h
-more (runs 033 and 034).
+Both databases come from one kept build folder (runs 032 to 034), built
+by an earlier flow with a second full detailed route. The current flow
+routes once. Its first ``make signoff`` from a clean clone gave SIGNOFF
+FAIL on both revisions (run 035: shift-mode removal from ``rst_n``
+-14.5 ps at FF, slew 0.3252 ns at SS on two long ``tex_out`` wires). With
+the global-route stage's fixes for both, sign-off's timing groups pass on
+both revisions (run 036: removal +47.1 ps, worst slew 0.3034 ns, setup
++11.3 ps for A and +10.3 ps for B), but no whole sign-off run has been made
+on such a build, and the figures in these notes remain run 034's.
 
 The other limitations are the following.
 

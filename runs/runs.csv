@@ -44,3 +44,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 034,threshold_rounds,whole sign-off revision B (signoff.sh b; SIGNOFF PASS),6.0,0.0,3.6,0,0,14104.0
 035,release_clean_clone,whole sign-off revision A (make signoff; SIGNOFF FAIL: slack removal shift, slew 2 pins),12.2,0.0,-14.5,0,0,14191.1
 035,release_clean_clone,whole sign-off revision B (make signoff; SIGNOFF FAIL: slack removal shift, slew 2 pins),8.3,0.0,-14.5,0,0,14191.1
+036,reset_slew_fix,sign-off timing groups revision A (parasitics slack electrical; no whole run),11.3,0.0,7.4,0,0,
+036,reset_slew_fix,sign-off timing groups revision B (parasitics slack electrical; no whole run),10.3,0.0,7.4,0,0,

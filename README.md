@@ -21,14 +21,22 @@ in [doc/integration.rst](doc/integration.rst).
 
 Release 1.0 is **open**. The first `make signoff` from a clean clone (run
 035, commit `f2a415b`, `SIGNOFF_JOBS=7 make -j2 signoff`, a flow that
-routes once: RTL to GDS in 3 h 34 min) gives SIGNOFF FAIL for both
+routes once: RTL to GDS in 3 h 34 min) gave SIGNOFF FAIL for both
 revisions: removal in shift mode from `rst_n` to the clk reset
-synchronizer misses by 10.9 ps at TT and 14.5 ps at FF, and two long
+synchronizer missed by 10.9 ps at TT and 14.5 ps at FF, and two long
 `tex_out` wires driven by BUFx2 in SL read 0.3252 and 0.3206 ns of slew at
-SS against 0.32. Everything else passes (setup +12.2 ps for A, +8.3 ps for
-B). Causes and next steps are in run 035's record; runs/signoff.csv holds
-that run's figures. The signed-off databases below come from a kept build
-folder and are not rebuilt by the current flow.
+SS against 0.32. Everything else passed (setup +12.2 ps for A, +8.3 ps for
+B); runs/signoff.csv holds that run's figures. The global-route stage now
+times the reset ports' removal checks in its hold repair and bounds every
+wire to 100 um before the first route (commit `dc8530e`). Run 036 built
+both revisions with it (RTL to GDS in 3 h 06 min, not counting a first
+global-route attempt that was stopped, so not a clean-clone release) and
+sign-off's timing groups pass on both: slack (setup +11.3 ps for A,
++10.3 ps for B, shift-mode removal from `rst_n` +47.1 ps at FF) and
+electrical (worst slew 0.3034 ns at SS). The whole sign-off of run 036's
+databases was not run, so the release waits for one `make signoff` from
+a clean clone at this flow (about 5 h). The signed-off databases below
+come from a kept build folder and are not rebuilt by the current flow.
 
 Revision A is **signed off** at 850 MHz on the kept build folder's
 database: the whole `signoff` run gives SIGNOFF PASS for `athabasca` (28
@@ -96,36 +104,31 @@ command behind each figure.
 | DRC, LVS | `signoff` | DRC clean (81,481 markers in the rules that stock blocks break too, not judged), LVS and routing clean, both revisions | run 034, both runs |
 | Hand-off views | built by make, never committed | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes for each revision; `make check-views` and `check-views-880` pass | run 034 |
 | Release 1.0 | one `make signoff` from a clean clone | SIGNOFF FAIL on both revisions: shift-mode removal -14.5 ps at FF, slew 0.3252 ns on two pins (see Open) | run 035 at `f2a415b` |
+| Release fixes, timing groups | sign-off's parasitics, slack and electrical groups | pass on both revisions: setup +11.3 ps (A) and +10.3 ps (B) at SS, hold +7.4 ps at FF, shift-mode removal from `rst_n` +47.1 ps at FF, worst slew 0.3034 ns at SS; 97,180 cells, SLVT 0.59% (A) and 0.65% (B); no whole sign-off run | run 036 at `dc8530e`, `signoff run --only parasitics,slack,electrical,clocks` |
 
 ## Open
 
-- Release 1.0 (run 035): shift-mode removal from `rst_n` is judged only by
-  the shift-mode repair after the tree, since the functional constraints
-  hold no removal check from the reset ports; the route moved it from at
-  least +12.0 ps to -14.5 ps at FF. Long two-pin `tex_out` wires read 29%
-  to 44% more slew on extraction than on the placement estimate, past the
-  30% margin. Neither fix has been tried. CI passed in 27 min 56 s at nice
-  19 beside the 14-thread detailed route of run 035, so its 20-minute
-  budget was not measured on a free machine (17 min 39 s before).
-- Release 1.0: no `make signoff` from a clean clone has been judged at this
-  flow. Revision A's build from the RTL to GDS takes about 4 h 50 min (3 h
-  06 min to the first routed database, then the ECO round with its second
-  full detailed route of 1 h 22 min, the final stage and the GDS) and its
-  whole sign-off run 1 h 49 min at `-j 12` or 2 h at `-j 6` (runs 033,
-  034); revision B's round, final stage and sign-off add about 2 h 30 min.
-  That does not fit one working session.
-- The second full detailed route is what to remove. Threshold swaps on
-  the first routed database left one scan-input hold miss (-1.7 ps) and one
-  pin over the slew limit (321.5 ps, a BUFx2 already in SL) that only added
-  or sized cells mend (run 034). The global-route stage read that hold path
-  with at least 15 ps to spare; why the routed path lost it has not been
-  read. Hold-buffer moves beside their loads and stronger repair buffers in
-  that stage have not been tried.
+- Release 1.0: run 035's two misses (shift-mode removal from `rst_n`,
+  -14.5 ps at FF; slew 0.3252 ns on two long `tex_out` wires) pass
+  sign-off's timing groups after the global-route stage's fixes (run 036:
+  +47.1 ps, 0.3034 ns), but no whole sign-off run and no clean-clone
+  `make signoff` has been made at this flow. The build to GDS takes about
+  3 h 06 min and both revisions' sign-off side by side about 1 h 53 min.
+- The global-route stage's repair rounds run on global-route parasitics,
+  where every buffer that the resizer inserts sets off an incremental
+  global route of the whole design: a wire-length bound there did not get
+  through a tenth of the nets in 30 minutes (run 036), and round 1's slew
+  repair takes most of the stage's hour.
+- CI passed in 27 min 56 s at nice 19 beside the 14-thread detailed route
+  of run 035, over its 20-minute budget; CI's own run on commit `20123b8`
+  passed in 11 min 45 s.
 - OpenROAD's detailed router has no incremental mode (runs 030 and 034),
   and the incremental global route stopped on larger setup repairs on a
   routed database (GRT-0703, run 033).
-- The ECO stage's repairs do not see the new wires of the hold buffers that
-  it moves, since the timer keeps their extraction (runs 032 and 033).
+- The ECO stage swaps threshold flavours only. The earlier ECO stage that
+  added and moved cells did not see the new wires of the hold buffers that
+  it moved, since the timer kept their extraction (runs 032 and 033), and
+  each such round cost a full detailed route.
 - The final stage's flavour swaps cannot lift a driver already in SL: on
   revision A's signed-off database the worst slew is 0.3121 ns at SS
   against 0.32 (`place21968/A`, run 034), and the pins over 95% of the
@@ -173,16 +176,18 @@ project's sign-off and is not part of this repository.
     bash scripts/run_bench.sh              # the testbench's twelve runs
     python3 -m pytest -q model             # the reference model's tests
 
-Detailed routing runs at 14 threads and peaked at 44.4 GB (run 034): on a
-48 GB machine, give it a swap file first. In run 032 the flow took 2
-minutes for synthesis, 1 for the floorplan, 18 for placement, 12 for the
-trees, 2 for the shift-mode repair, 54 for global routing with its two
-repair rounds and 1 h 26 min for detailed routing; in run 033 the ECO's
-repair took about 25 minutes (two reads of the extraction) and its
-detailed route 1 h 22 min. The ECO stage always repairs and routes
-again. The whole sign-off run took 1 h 49 min at `-j 12` (run 033) and
-2 h 00 min at `-j 6` (run 034). `SIGNOFF_JOBS` sets the cores of
-`scripts/signoff.sh`, so that both revisions can be judged side by side.
+Detailed routing runs at 14 threads and peaked at 44.0 GB (run 035): on a
+48 GB machine, give it a swap file first (the repository does not set one
+up). In run 035, a clean clone on a new machine, the flow took 3 minutes
+for synthesis and the floorplan, 16 for placement, 10 for the trees, 2 for
+the shift-mode repair, 1 h 12 min for global routing with its two repair
+rounds, 1 h 37 min for the detailed-route stage (1 h 28 min of routing), 5 for the ECO stage's threshold
+swaps and 7 for the final stage and the GDS: 3 h 34 min from the RTL to
+GDS. The ECO stage swaps threshold flavours on the routed database and
+routes nothing again. Both revisions' sign-off, run side by side with
+`SIGNOFF_JOBS=7 make -j2 signoff`, took about 1 h 53 min more.
+`SIGNOFF_JOBS` sets the cores of `scripts/signoff.sh`, so that both
+revisions can be judged side by side.
 
     make build/athabasca/5_3_eco_swaps.txt   # the ECO round's list of threshold swaps on the first route
     make views         # hand-off views of revision A (flow/views.mk)
