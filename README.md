@@ -32,9 +32,10 @@ wire to 100 um before the first route (commit `dc8530e`). Run 036 built
 both revisions with it (RTL to GDS in 3 h 06 min, not counting a first
 global-route attempt that was stopped, so not a clean-clone release) and
 sign-off's timing groups pass on both: slack (setup +11.3 ps for A,
-+10.3 ps for B, shift-mode removal from `rst_n` +47.1 ps at FF) and
-electrical (worst slew 0.3034 ns at SS). The whole sign-off of run 036's
-databases was not run, so the release waits for one `make signoff` from
++10.3 ps for B, shift-mode removal from `rst_n` +47.1 ps at FF),
+electrical (worst slew 0.3034 ns at SS) and clocks; revision A's logic and
+layout groups pass as well. The whole sign-off of run 036's databases was
+not run (drc, lvs and the function group were not run on them), so the release waits for one `make signoff` from
 a clean clone at this flow (about 5 h). The signed-off databases below
 come from a kept build folder and are not rebuilt by the current flow.
 
@@ -104,7 +105,7 @@ command behind each figure.
 | DRC, LVS | `signoff` | DRC clean (81,481 markers in the rules that stock blocks break too, not judged), LVS and routing clean, both revisions | run 034, both runs |
 | Hand-off views | built by make, never committed | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes for each revision; `make check-views` and `check-views-880` pass | run 034 |
 | Release 1.0 | one `make signoff` from a clean clone | SIGNOFF FAIL on both revisions: shift-mode removal -14.5 ps at FF, slew 0.3252 ns on two pins (see Open) | run 035 at `f2a415b` |
-| Release fixes, timing groups | sign-off's parasitics, slack and electrical groups | pass on both revisions: setup +11.3 ps (A) and +10.3 ps (B) at SS, hold +7.4 ps at FF, shift-mode removal from `rst_n` +47.1 ps at FF, worst slew 0.3034 ns at SS; 97,180 cells, SLVT 0.59% (A) and 0.65% (B); no whole sign-off run | run 036 at `dc8530e`, `signoff run --only parasitics,slack,electrical,clocks` |
+| Release fixes, partial sign-off | sign-off's groups, run with `--only` | parasitics, slack, electrical and clocks pass on both revisions: setup +11.3 ps (A) and +10.3 ps (B) at SS, hold +7.4 ps at FF, shift-mode removal from `rst_n` +47.1 ps at FF, worst slew 0.3034 ns at SS; revision A's logic and layout groups pass too (power 158.10 mW, IR drop 2.12%, router clean); 97,180 cells, SLVT 0.59% (A) and 0.65% (B); scan shift of A 0 failures; no whole sign-off run | run 036 at `dc8530e` |
 
 ## Open
 
