@@ -1,5 +1,5 @@
 Run 036: the global-route fixes for run 035's two misses, judged by sign-off's timing groups
-==========================================================================================
+============================================================================================
 
 ``SIGNOFF_JOBS=7 make -j2 signoff`` in a fresh clone of commit ``e2e0b6f``,
 with an empty build folder, on a new machine. The global-route stage of
@@ -28,9 +28,9 @@ only the shift-mode repair after the       since OpenSTA has no ``reset_path``) 
 tree judged it                             delays are taken 25 ps earlier (``reset_hold_extra``), with
                                            the port hold margin of the stop criterion covering them;
                                            ``read_sdc`` sets the false path again
-slew 0.3252 and 0.3206 ns at SS on two     every wire is bounded to 100 um by ``repair_design
-``tex_out`` wires of about 150 um (the     -max_wire_length`` on placement estimates, before the first
-extraction read 29% and 44% more than      global route
+slew 0.3252 and 0.3206 ns at SS on two     every wire is bounded to 100 um by
+``tex_out`` wires of about 150 um (the     ``repair_design -max_wire_length`` on placement estimates,
+extraction read 29% and 44% more than      before the first global route
 the placement estimate)
 ========================================  ==========================================================
 
