@@ -46,3 +46,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 035,release_clean_clone,whole sign-off revision B (make signoff; SIGNOFF FAIL: slack removal shift, slew 2 pins),8.3,0.0,-14.5,0,0,14191.1
 036,reset_slew_fix,sign-off timing groups revision A (parasitics slack electrical; no whole run),11.3,0.0,7.4,0,0,
 036,reset_slew_fix,sign-off timing groups revision B (parasitics slack electrical; no whole run),10.3,0.0,7.4,0,0,
+037,release,whole sign-off revision A (make signoff from a clean clone; SIGNOFF PASS 28 passed),11.3,0.0,7.4,0,0,14576.0
+037,release,whole sign-off revision B (make signoff from a clean clone; SIGNOFF PASS 29 passed),10.3,0.0,7.4,0,0,14576.0
