@@ -14,10 +14,10 @@ floorplan is the same for both. What is seen at the ports and registers is
 specified in the interface specification, and the floorplan, clocking and
 budgets are derived in the specification.
 
-Revision A is signed off: the whole sign-off run on its final database
-gives SIGNOFF PASS (run 034). Revision B is signed off at 880 MHz too
-(SIGNOFF PASS for ``athabasca-880``, run 034). Both come from a kept build
-folder; the release build from a clean clone is still open (section 10).
+Both revisions are signed off by the release build, one ``make signoff``
+from a clean clone (run 037): the whole sign-off run gives SIGNOFF PASS for
+``athabasca`` on revision A's final database and for ``athabasca-880`` on
+revision B's, and the project's own checks pass on both.
 
 The main figures of the block are listed in the following table.
 
@@ -28,8 +28,8 @@ Die              282.488 x 225.990 um (63,839.4 um2), 1.25:1
 Core             275.886 x 220.590 um, 47.00% utilization at the start
 Macros           16 ``fakeram_256x64``, 4 ``fakeram7_64x256``,
                  2 ``fakeregfile_128x64``
-Standard cells   93,939 besides fillers and taps in revision A's final
-                 database (run 034)
+Standard cells   97,180 besides fillers, taps and macros in revision A's
+                 final database (run 037)
 Signal pins      4,173 on M4 to M7, on all four edges
 Supply pins      ``VDD`` and ``VSS`` straps on M9
 Layers           signals on M1 to M7, supplies alone on M8 and M9
@@ -49,20 +49,20 @@ the following table.
 Stepping Clock      Database                Built by           State
 ======== ========== ======================= ================== ==================
 A        850 MHz,   ``build/athabasca``     ``make gds``, or   signed off (run
-         1176 ps                            ``make signoff-a`` 034)
+         1176 ps                            ``make signoff-a`` 037)
                                             with sign-off
 B        880 MHz,   ``build/athabasca_880`` ``make rev-b``, or signed off (run
-         1136 ps                            ``make signoff-b`` 034), round 1
+         1136 ps                            ``make signoff-b`` 037), round 1
                                             with sign-off
 ======== ========== ======================= ================== ==================
 
-Revision A's final database was built in one build folder: run 032 from the
-RTL to the first routed database (3 h 06 min), run 033's ECO round with its
-own detailed route (1 h 22 min) and the final stage, and the final stage's
-flavour swaps of 11 drivers. The whole sign-off run on it gave SIGNOFF PASS
-with 28 checks passed (run 034, ``make signoff-a``, 7,230 s at ``-j 6``),
-and the project's own checks passed. The figures below are run 034's
-sign-off unless a section says otherwise. ``make signoff-a`` builds revision
+Revision A's final database was built by the release build from a clean
+clone of commit ``d48f5c1`` (run 037): 3 h 30 min from the RTL to GDS, one
+detailed route, 15 threshold swaps in the ECO stage and 5 in the final
+stage. The whole sign-off run on it gave SIGNOFF PASS with 28 checks passed
+(run 037, 1 h 53 min at ``-j 7`` beside revision B's run), and the
+project's six own checks passed. The figures below are run 037's sign-off
+unless a section says otherwise. ``make signoff-a`` builds revision
 A to GDS and then runs the whole sign-off and the project's own checks, and
 ``make signoff`` does that for both revisions.
 
@@ -78,11 +78,12 @@ copied to ``build/athabasca_880``. Its sign-off configuration
 outline, logic, clock tree, macro places and the M8 and M9 straps to
 revision A's final database, proves equivalence against revision A's
 synthesized netlist and allows at most 4% of instances to be resized, added
-or moved over all rounds (specification, section 8). Run 034 built round
-1: 54 cells swapped to a faster flavour for setup, none slowed for hold and
-no swap in the final stage, 0.057% of the 93,939 instances. Its whole
-sign-off run gave SIGNOFF PASS with 29 checks passed, the frozen table and
-equivalence among them, and its own checks passed.
+or moved over all rounds (specification, section 8). Run 037 built round
+1: 50 cells swapped to a faster flavour for setup, none slowed for hold and
+no swap in the final stage, 0.051% of the frozen database's instances
+(sign-off's ``eco_touched_pct``). Its whole sign-off run gave SIGNOFF PASS
+with 29 checks passed, the frozen table and equivalence among them, and
+its own checks passed.
 
 3 Pins
 ======
@@ -150,28 +151,27 @@ The port budgets of section 5 count from the mean clock arrival at the
 side of every ``clk`` port at the arrival at the block's pin plus this
 mean, and any difference comes out of the outside share. The ``clk`` tree
 is built from the south pin. Its arrivals at the 18,765 ``clk`` registers,
-read from sign-off's timing table on revision A's final database (runs
-033 and 034, which read the same figures; the flavour swaps between them
-changed no clock cell), are given in the following table.
+read from sign-off's timing table on revision A's final database (run
+037), are given in the following table.
 
 ========================= ======== ======== ========
 Corner                    Earliest Mean     Latest
 ========================= ======== ======== ========
-SS, 0.63 V, 100 C         307.4 ps 332.6 ps 371.9 ps
-TT, 0.7 V                 225.6 ps 248.9 ps 288.6 ps
-FF, 0.77 V, 0 C           180.0 ps 203.0 ps 242.7 ps
+SS, 0.63 V, 100 C         306.6 ps 334.7 ps 374.1 ps
+TT, 0.7 V                 227.9 ps 250.7 ps 289.1 ps
+FF, 0.77 V, 0 C           181.9 ps 204.6 ps 242.8 ps
 ========================= ======== ======== ========
 
-Every port register lies within 36.6 ps of the mean at SS, 33.2 ps at TT
-and 33.0 ps at FF, against sign-off's limit of 58.8 ps, and the clock-pin
-slew is at most 50.6 ps at TT (run 034). On the flow's own extraction of the
-same database the clock report reads 328.9 to 398.7 ps at SS (mean 357.1,
-run 034). The two extractions differ, and the figures above are
-sign-off's. Revision B's clock tree is frozen, so its insertion delay is
-revision A's.
+Every port register lies within 39.4 ps of the mean at SS, 34.3 ps at TT
+and 33.9 ps at FF, against sign-off's limit of 58.8 ps (56.8 ps for
+revision B), and the clock-pin slew is at most 58.6 ps at TT against 60 ps
+(run 037, ``u_store.g_bank[3].read_q``). On the flow's own extraction of the same database the clock report
+reads 328.1 to 404.5 ps at SS (mean 359.5, run 037). The two extractions
+differ, and the figures above are sign-off's. Revision B's clock tree is
+frozen, so its insertion delay is revision A's.
 
 The ``pclk`` registers are clocked 96.5 to 99.6 ps after the port at SS
-(mean 98.4 ps), 71.6 ps at TT and 57.5 ps at FF on the mean (run 033).
+(mean 98.4 ps), 71.6 ps at TT and 57.5 ps at FF on the mean (run 037).
 
 5 Port timing
 =============
@@ -222,13 +222,15 @@ FIFO's select register.
 5.3 Measured
 ------------
 
-On revision A's final database (run 034), every port check passes at every
-corner in both modes. Output setup at SS has the least margin, +9.3 ps at
-``launch2_data[135]`` (launched by port 2's FIFO select register through
-the read multiplexer), and hold +3.6 ps at FF. On revision B's database
-(run 034) every port check passes at 1136 ps in both modes: output setup
-at SS has the least margin, +6.0 ps at ``scan_out[18]``, functional setup
-+12.6 ps, and hold +3.6 ps at FF.
+On revision A's final database (run 037), every port check passes at every
+corner in both modes. Output setup at SS has the least margin, +11.3 ps at
+``launch2_data[152]`` (launched by port 2's FIFO select register through
+the read multiplexer), against +14.9 ps inside the block; input hold has
++11.9 ps at FF (``task1_data[10]``), and the least hold margin, +7.4 ps at
+FF, is inside the block. On revision B's database (run 037) every port
+check passes at 1136 ps in both modes: output setup at SS has +10.3 ps at
+``launch2_data[179]`` and input setup +10.3 ps from ``launch1_ready``,
+with +15.0 ps inside the block, and hold is as in revision A.
 
 6 Resets
 ========
@@ -291,12 +293,12 @@ In mode ``shift`` both clocks run at 100 MHz on their own pins and
 synchronizers, and each reset pin then drives its domain's registers
 directly. ``scan_en`` holds every clock gate open. In mode ``func`` both pins
 must be 0. No capture mode is constrained, and equivalence is proved with
-both pins at 0 (run 033).
+both pins at 0 (run 037).
 
 Chains stay within one clock domain and need no lockup latch, and
 synchronizer stages are kept out of them. Every scan input and output has a
 buffer beside its pin. The chains are listed in the following table, with
-the lengths of run 033's database.
+the lengths of run 037's database.
 
 ======== ====== ========================================== =================
 Chains   Clock  Ports                                      Flops per chain
@@ -318,8 +320,8 @@ builds.
 The tester must change a reset pin only while ``clk`` is low, and hold both
 resets inactive while the chains shift. The shift constraints rely on this,
 and the scan shift simulation asserts it (run 021). That simulation shifted
-through all 24 chains (18,863 flops) of run 033's final netlist without a
-failure (run 033).
+through all 24 chains (18,863 flops) of each revision's final netlist
+without a failure (run 037).
 
 8 Supply grid and power
 =======================
@@ -346,8 +348,8 @@ M9        vertical   1.600 um 1.000 um 21.60 um supply pins
 ========= ========== ======== ======== ======== ============================
 
 The M8 and M9 straps start 2.0 um from the core edge. The chip grid joins
-the block on the M9 straps, since ASAP7 has no metal above M9. In run 033's
-database each rail had 13 pin shapes on M9. The grid is the same in both
+the block on the M9 straps, since ASAP7 has no metal above M9. In run 037's
+database each rail has 13 pin shapes on M9. The grid is the same in both
 revisions.
 
 8.2 Static IR drop and power
@@ -361,21 +363,20 @@ the limit. The measured figures are given in the following table.
 
 ====== ======== ================ ================ ==========================
 Rail   Limit    Revision A, run  Revision B, run  Left of the limit for the
-                034              034              chip (the larger drop)
+                037              037              chip (the larger drop)
 ====== ======== ================ ================ ==========================
-VDD    3%       1.93% (13.5 mV)  1.97% (13.8 mV)  1.03%
+VDD    3%       2.12% (14.9 mV)  2.19% (15.3 mV)  0.81%
 VSS    3%       1.39% (9.7 mV)   1.42% (9.9 mV)   1.58%
 ====== ======== ================ ================ ==========================
 
 The drop was computed at 0.7 V with ideal supplies on the M9 pin shapes,
 each SRAM taken as 3 mW when active, at the power of the testbench's
-sustained workload. That power is 156.61 mW at 1176 ps (runs 033 and 034;
-in run 033, 123.85 mW of it in the SRAMs, 9.05 mW in the clock tree and
-2.88 mW leakage). Both
+sustained workload. That power is 158.10 mW at 1176 ps (run 037; 123.84 mW of it
+in the SRAMs, 9.06 mW in the clock tree and 2.89 mW leakage). Both
 figures are estimates, because the SRAM power is only the 3 mW per macro
 and the activity comes from a simulation without cell delays, which leaves
 out glitch power. Revision B's power, on the same workload run at 1136 ps,
-is 159.68 mW (run 034), and its drop is given in the table.
+is 161.22 mW (run 037), and its drop is given in the table.
 
 9 Hand-off views
 ================
@@ -386,11 +387,11 @@ and the files beside it). ``make views`` writes those of revision A to
 ``build/athabasca_880/views``. The view rules take the final files as
 given and never start a rebuild of the flow. Revision A must therefore
 first be built with ``make gds``, and revision B with ``make rev-b``.
-Both were built in run 034 from the final databases of that run, and
+Both were built from the release build's final databases (run 037), and
 ``make check-views`` and ``make check-views-880`` passed on them: each LEF
 outline equals its die (282.488 x 225.99 um), each model holds all 107
 ports at its own corner, and clock-to-output rises from FF to TT to SS on
-all 2,116 outputs (387.1 to 881.9 ps at SS at the smallest load, both
+all 2,116 outputs (382.3 to 879.3 ps at SS at the smallest load, both
 revisions). They are listed in the following table.
 
 ========================== ================================================
@@ -411,7 +412,14 @@ File                       Content
 ========================== ================================================
 
 The timing models are written with the constraints' derates, loads, port
-delays and driving cells set aside, and carry no OCV margin. Their SRAM
+delays and driving cells set aside, and carry no OCV margin. An input
+therefore meets the model with an ideal edge: in the SS model's session the
+hold check from ``task0_data[92]`` to its payload slot reads -4.05 ps,
+where sign-off, with the
+``BUFx4_ASAP7_75t_R`` driver of section 5.2, reads +12.7 ps at SS (run
+037). The model's hold arcs carry this requirement, so the chip must time
+input hold against the models with its own drivers; a driver faster than
+that buffer takes hold margin from the block's inputs. Their SRAM
 arcs come from the macros' typical view at every corner. The kit has a
 single set of extraction rules, and the three SPEF files hold the same
 extraction under each corner's name. The signed-off timing of each
@@ -421,36 +429,29 @@ rounds is in run 034's record.
 10 Known limitations
 ====================
 
-Both databases come from one kept build folder (runs 032 to 034), built
-by an earlier flow with a second full detailed route. The current flow
-routes once. Its first ``make signoff`` from a clean clone gave SIGNOFF
-FAIL on both revisions (run 035: shift-mode removal from ``rst_n``
--14.5 ps at FF, slew 0.3252 ns at SS on two long ``tex_out`` wires). With
-the global-route stage's fixes for both, sign-off's timing groups pass on
-both revisions (run 036: removal +47.1 ps, worst slew 0.3034 ns, setup
-+11.3 ps for A and +10.3 ps for B), but no whole sign-off run has been made
-on such a build, and the figures in these notes remain run 034's.
+Both databases come from the release build (run 037), one ``make
+signoff`` from a clean clone, which the whole sign-off run signs off for
+both revisions. The other limitations are the following.
 
-The other limitations are the following.
-
-- DRC ran on 134 of the die's 667 windows, and 81,481 markers in 16 rules
-  that stock blocks break too are not judged (runs 033 and 034). ASAP7 has
+- DRC ran on 134 of the die's 667 windows, and 82,631 markers in 16 rules
+  that stock blocks break too are not judged (run 037). ASAP7 has
   no LVS deck, so LVS traced the metal and vias to the cells' pins without
   extracting devices, and the SRAMs were taken as their LEF pins.
 - Paths through the SRAMs, power and IR drop rest on the macros' typical
   or abstract models and are estimates.
 - The output path of ``launchN_data`` is not registered (section 5.2). A
   register there would add a cycle of launch latency, from 6 to 7 cycles
-  against the limit of 8 (run 034 measured 6).
-- The mean ``clk`` insertion delay, 332.6 ps at SS routed (run 034), is
-  above the 300 ps that the tree was aimed at.
-- Revision A's worst slew at SS is 0.3121 ns against the 0.32 ns limit
-  (run 034, ``place21968/A``). On the flow's extraction the pins over 95%
-  of the limit are driven by cells already in the fastest flavour, which
-  the final stage's swaps cannot lift further.
-- Revision B's least margin is output setup at SS, +6.0 ps at
-  ``scan_out[18]`` (run 034). Its round swaps threshold flavours only; a
-  round that adds or sizes cells costs a full detailed route and its
-  estimates did not hold after that route (run 034).
+  against the limit of 8 (run 037 measured 6).
+- The mean ``clk`` insertion delay, 334.7 ps at SS routed (run 037), is
+  above the 300 ps that the tree was aimed at, and the clock-pin slew
+  reaches 58.6 ps at TT against the limit of 60 ps.
+- Revision A's worst slew at SS is 0.3034 ns against the 0.32 ns limit
+  (run 037, a FIFO flop's scan input).
+- Revision B's least margin is setup at SS, +10.3 ps at ``launch2_data[179]``
+  and from ``launch1_ready`` (run 037). Its round swaps threshold flavours
+  only; a round that adds or sizes cells costs a full detailed route, and
+  its estimates did not hold after that route (run 034).
+- Input hold with an ideal edge reads -4.05 ps at SS in the timing model's
+  session (section 9); sign-off meets it with the driver of section 5.2.
 - The three-bank-group build (``BANK_GROUPS`` = 3) is not covered by the
   testbench.

@@ -7,10 +7,11 @@ record, stores the payload in 16 SRAMs, spills it to L2 over AXI above a
 programmed watermark, and streams payload and mesh-group descriptors to the
 cores over four 256-bit launch ports. The 576-bit texture return bus of the
 neighbouring cluster crosses it with two register stages. It is one flat
-ASAP7 block, `athabasca`, with 22 SRAM macros, planned for sign-off at
-850 MHz (revision A) and 880 MHz by timing ECO (revision B).
+ASAP7 block, `athabasca`, with 22 SRAM macros, signed off at 850 MHz
+(revision A) and at 880 MHz by timing ECO on revision A's routed database
+(revision B).
 
-![Revision A's signed-off database (run 033's layout; the final stage's flavour swaps change no wire)](runs/routed.png)
+![Revision A's signed-off database, from the release build (run 037)](runs/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -19,144 +20,105 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 is **open**. The first `make signoff` from a clean clone (run
-035, commit `f2a415b`, `SIGNOFF_JOBS=7 make -j2 signoff`, a flow that
-routes once: RTL to GDS in 3 h 34 min) gave SIGNOFF FAIL for both
-revisions: removal in shift mode from `rst_n` to the clk reset
-synchronizer missed by 10.9 ps at TT and 14.5 ps at FF, and two long
-`tex_out` wires driven by BUFx2 in SL read 0.3252 and 0.3206 ns of slew at
-SS against 0.32. Everything else passed (setup +12.2 ps for A, +8.3 ps for
-B); runs/signoff.csv holds that run's figures. The global-route stage now
-times the reset ports' removal checks in its hold repair and bounds every
-wire to 100 um before the first route (commit `dc8530e`). Run 036 built
-both revisions with it (RTL to GDS in 3 h 06 min, not counting a first
-global-route attempt that was stopped, so not a clean-clone release) and
-sign-off's timing groups pass on both: slack (setup +11.3 ps for A,
-+10.3 ps for B, shift-mode removal from `rst_n` +47.1 ps at FF),
-electrical (worst slew 0.3034 ns at SS) and clocks; revision A's logic and
-layout groups pass as well. The whole sign-off of run 036's databases was
-not run (drc, lvs and the function group were not run on them), so the release waits for one `make signoff` from
-a clean clone at this flow (about 5 h). The signed-off databases below
-come from a kept build folder and are not rebuilt by the current flow.
+**Release 1.0.** One `make signoff` from a clean clone of commit `d48f5c1`
+(run 037, `SIGNOFF_JOBS=7 make -j2 signoff`, an empty build folder) built
+revision A from the RTL to GDS in 3 h 30 min, then revision B by one round of
+threshold swaps on revision A's routed database, and judged both:
 
-Revision A is **signed off** at 850 MHz on the kept build folder's
-database: the whole `signoff` run gives SIGNOFF PASS for `athabasca` (28
-passed, run 034, `make signoff-a` at commit `c054641`, 7,230 s at `-j 6`),
-and all six of the project's own checks pass on it (outline and floorplan,
-SLVT share 0.23%, clock report, scan shift of 24 chains with 0 failures,
-four-state). That database was built by run 032 (commit `f4b9023`, from
-the RTL in an empty build folder to the first routed database), run 033's
-ECO round and its detailed route (commits `869a4f3` and `0042082`), and the
-final stage's flavour swaps (commits `c62b3b5` and `67cc66d`). Its RTL is
-frozen at commit `c85a819` (specification, section 7.1). No release build
-from a clean clone has been judged at this flow, so the release is open.
+- Revision A, 850 MHz (1176 ps): the whole `signoff` run gives **SIGNOFF
+  PASS** for `athabasca` (28 passed), and the project's own checks
+  pass (6 of 6).
+- Revision B, 880 MHz (1136 ps): the whole `signoff` run gives **SIGNOFF
+  PASS** for `athabasca-880` (29 passed), with the frozen table,
+  equivalence to revision A's synthesized netlist and the share of touched
+  instances among them, and the project's own checks pass (6 of 6).
 
-Revision B is **signed off** at 880 MHz on the same build folder: one
-round of threshold swaps on revision A's final database (54 cells swapped
-to a faster flavour of the same cell, 0.057% of its instances, no cell
-added, moved or sized and no wire changed; made by make with the scripts of
-commit `da04148`) gives SIGNOFF PASS for `athabasca-880` (29 passed, run
-034, `scripts/signoff.sh b`, 7,150 s to its last check at `-j 6`), with the
-frozen table, equivalence to revision A's synthesized netlist and the
-share goal passing, and all six own checks pass on it (SLVT share 0.29%,
-scan shift of 24 chains with 0 failures). An
-earlier first round that added and sized cells and then routed every net
-again read -15.4 ps after its route where its estimates had read +10.1 ps,
-and is not used (run 034). The hand-off views of both revisions were built
-from their final databases and pass `make check-views` and
-`make check-views-880` (run 034).
+runs/signoff.csv holds that run's figures, and its record is
+runs/037_release.rst. The flow routes once: the global-route stage repairs
+in rounds until its own estimates leave no slew, capacitance or hold miss
+and at least +20 ps of setup in both modes, the detailed route runs once,
+and the ECO stage and revision B's round swap threshold flavours on the
+routed database, which changes no wire. The RTL is frozen at commit
+`c85a819` (specification, section 7.1).
 
-The ECO round that signed off revision A added 106 cells and cost a second
-full detailed route (1 h 22 min). OpenROAD's router routes every net again
-in a new session on a routed database (run 030) and also when started a
-second time in the session of its own route (run 034, a probe on a small
-block), so any round that adds, moves or sizes a cell costs a full route.
-A round of threshold swaps alone routes nothing; on revision A's first
-routed database it mended setup (-2.0 to +12.4 ps, 4 swaps) but not the
-hold miss of one scan input from `scan_in[1]` (-1.7 ps, both cells already
-in the slowest flavour) nor one pin 1.5 ps over the slew limit (run 034).
-A build that skips the second route therefore needs the global-route
-stage to leave no such miss; that has not been tried.
+Earlier builds are recorded in runs/: the first clean-clone release build
+(run 035, commit `f2a415b`) gave SIGNOFF FAIL on a shift-mode removal miss
+from `rst_n` (-14.5 ps at FF) and two long `tex_out` wires over the slew
+limit (0.3252 ns), which the global-route stage now repairs (commit
+`dc8530e`, run 036). Runs 032 to 034 signed off both revisions on a kept
+build folder with an earlier flow that routed twice.
 
-The table gives the targets against the measured results, with the run or
-command behind each figure.
+The table gives the targets against the measured results of the release
+build, run 037 at commit `d48f5c1`, unless a row names another run.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Sign-off, revision A | `signoff`, SIGNOFF PASS | SIGNOFF PASS for `athabasca`, 28 passed; own checks 6 of 6 | run 034, `make signoff-a` at `c054641` |
-| Sign-off, revision B | `signoff`, SIGNOFF PASS | SIGNOFF PASS for `athabasca-880`, 29 passed; own checks 6 of 6 | run 034, `scripts/signoff.sh b` at `da04148` |
-| Core clock, revision A | 1176 ps at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF: functional setup +14.8 ps at SS, output setup +9.3 ps (`launch2_data[135]`) | run 034, `make signoff-a` |
-| Core clock, revision B | 1136 ps | met in both modes at SS, TT and FF: functional setup +12.6 ps at SS, output setup +6.0 ps (`scan_out[18]`) | run 034, `scripts/signoff.sh b` |
-| Hold | no negative slack at any corner | revision A: +15.4 ps at SS, +11.4 ps at TT, +3.6 ps at FF; revision B: the same; both modes; recovery and removal met | run 034 |
-| Revision B's share of instances | at most 4% resized, added or moved, over all rounds | 0.057% (54 threshold swaps in one round, none added, moved or removed) | run 034, goal `eco_touched_pct` |
-| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 | run 034, both runs |
-| Launch latency, resident task | at most 8 cycles | 6 | run 034, both runs |
-| Standard cells | planned 77,713 (first estimate about 50,000), ceiling 100,000 | 77,691 in the synthesized netlist that sign-off reads (77,713 at the RTL freeze, run 004); 93,939 in each final database besides fillers, 9,471 tap cells and the macros, 6,122 of them hold buffers | runs 033, 034 |
-| Macros | 22 | 22 | run 034, both runs |
-| Outline | 1.25:1 at 47% starting utilization | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1, 63,839 um2) | run 034, `check_floorplan.py` and both runs |
-| Scan | 23 chains on clk, 1 on pclk | 18,863 scan flops, chains of 815/816 and 106, every scan port buffered; every chain flushes on both revisions' final netlists (24 chains, 0 failures) | run 034, `scan_shift.sh` |
-| Global routing | no overflow | 0 on M2 to M7 (1,523,794 um) | run 032 |
-| Detailed routing | no violation | 0 after five passes: first route 1 h 25 min 40 s at 14 threads, peak 43.8 GB (run 032); the ECO's route 1 h 22 min 07 s, peak 43.9 GB (run 033); sign-off's router check passes on both revisions | runs 032 to 034 |
-| Static IR drop | at most 3% per rail, each SRAM taken as 3 mW when active | revision A: VDD 1.93% (13.5 mV), VSS 1.39% (9.7 mV) at 156.61 mW; revision B: VDD 1.97% (13.8 mV), VSS 1.42% (9.9 mV) at 159.68 mW, the workload run at 1136 ps | run 034, both runs |
-| SLVT share of cells | at most 35% | revision A 0.23% (217 of 93,939); revision B 0.29% (271) | run 034, `slvt_share.py` |
-| Four-state after reset | no unknown control output | pass | run 034, `four_state.sh` |
-| Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (revision B 56.8 ps) of the mean | clock-pin slew at most 50.6 ps at TT; port registers within 36.6 ps of the mean at SS, 33.2 ps at TT, 33.0 ps at FF; `clk` mean insertion 332.6 ps at SS, 248.9 ps at TT, 203.0 ps at FF (both revisions: the tree is frozen) | run 034, both runs |
-| Slew and capacitance | Liberty's limits (0.32 ns) | worst 0.3121 ns at SS on both revisions (`place21968/A`), TT, FF and capacitance met | run 034, both runs |
-| DRC, LVS | `signoff` | DRC clean (81,481 markers in the rules that stock blocks break too, not judged), LVS and routing clean, both revisions | run 034, both runs |
-| Hand-off views | built by make, never committed | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes for each revision; `make check-views` and `check-views-880` pass | run 034 |
-| Release 1.0 | one `make signoff` from a clean clone | SIGNOFF FAIL on both revisions: shift-mode removal -14.5 ps at FF, slew 0.3252 ns on two pins (see Open) | run 035 at `f2a415b` |
-| Release fixes, partial sign-off | sign-off's groups, run with `--only` | parasitics, slack, electrical and clocks pass on both revisions: setup +11.3 ps (A) and +10.3 ps (B) at SS, hold +7.4 ps at FF, shift-mode removal from `rst_n` +47.1 ps at FF, worst slew 0.3034 ns at SS; revision A's logic and layout groups pass too (power 158.10 mW, IR drop 2.12%, router clean); 97,180 cells, SLVT 0.59% (A) and 0.65% (B); scan shift of A 0 failures; no whole sign-off run | run 036 at `dc8530e` |
+| Target | Limit | Revision A, 850 MHz | Revision B, 880 MHz | Source |
+|---|---|---|---|---|
+| Sign-off | `signoff`, SIGNOFF PASS | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable; own checks 6 of 6 | SIGNOFF PASS for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 | run 037, `make signoff` |
+| Core clock | A 1176 ps, B 1136 ps at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF: setup +11.3 ps at SS (output `launch2_data[152]`), internal +14.9 ps | met: setup +10.3 ps at SS (output `launch2_data[179]` and input `launch1_ready`) | run 037 |
+| Hold, recovery, removal | no negative slack at any corner, both modes | hold +12.7 ps at SS, +18.2 ps at TT, +7.4 ps at FF; shift-mode removal from `rst_n` +47.1 ps and from `presetn` +44.7 ps at FF | the same (flavour swaps on setup paths only) | run 037 |
+| Share of instances touched | at most 4% over all rounds | -- | 0.051% (50 threshold swaps in one round, none added, moved or sized) | run 037, goal `eco_touched_pct` |
+| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 | 5.000 | run 037, bench |
+| Launch latency, resident task | at most 8 cycles | 6 | 6 | run 037, bench |
+| Standard cells | planned 77,713 (first estimate about 50,000) | 77,691 in the synthesized netlist; 97,180 placed besides fillers, taps and macros, 14,576 um2 | the same count; 50 cells in a faster flavour | run 037 |
+| Macros | 22 | 22 | 22, frozen | run 037 |
+| Outline | 1.25:1 at 47% starting utilization | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1, 63,839 um2) | frozen | run 037, `check_floorplan.py` |
+| Scan | 23 chains on clk, 1 on pclk | 24 chains, 18,863 scan flops; every chain flushes on the final netlist (0 failures) | the same | run 037, `scan_shift.sh` |
+| Global routing | no overflow | 0 on M2 to M7 (1,534,559 um) | frozen wires | run 037 |
+| Detailed routing | no violation | 0 after five passes, 1 h 23 min 32 s at 14 threads, peak 44.8 GB; sign-off's router check clean | no wire changed; router check clean | run 037 |
+| Static IR drop | at most 3% per rail, each SRAM 3 mW when active | VDD 2.12% (14.9 mV), VSS 1.39% (9.7 mV) at 158.10 mW | VDD 2.19% (15.3 mV), VSS 1.42% (9.9 mV) at 161.22 mW (the workload at 1136 ps) | run 037 |
+| SLVT share of cells | at most 35% | 0.59% (578 of 97,180) | 0.65% (628) | run 037, `slvt_share.py` |
+| Four-state after reset | no unknown control output | pass (200 samples of 30 control outputs, 0 unknown) | pass | run 037, `four_state.sh` |
+| Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (B 56.8 ps) of the mean | slew at most 58.6 ps at TT; port registers within 39.4 ps at SS, 34.3 ps at TT, 33.9 ps at FF; `clk` mean insertion 334.7 ps at SS | the same tree, frozen | run 037 |
+| Slew and capacitance | Liberty's limits (0.32 ns) | worst 0.3034 ns at SS (a FIFO flop's scan input); capacitance 17.55 of 23.04 fF | the same | run 037 |
+| DRC, LVS | `signoff` | DRC clean (82,631 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean | the same | run 037 |
+| Hand-off views | built by make, never committed | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes; `make check-views` 0 findings | the same files; `make check-views-880` 0 findings | run 037 |
 
 ## Open
 
-- Release 1.0: run 035's two misses (shift-mode removal from `rst_n`,
-  -14.5 ps at FF; slew 0.3252 ns on two long `tex_out` wires) pass
-  sign-off's timing groups after the global-route stage's fixes (run 036:
-  +47.1 ps, 0.3034 ns), but no whole sign-off run and no clean-clone
-  `make signoff` has been made at this flow. The build to GDS takes about
-  3 h 06 min and both revisions' sign-off side by side about 1 h 53 min.
 - The global-route stage's repair rounds run on global-route parasitics,
   where every buffer that the resizer inserts sets off an incremental
-  global route of the whole design: a wire-length bound there did not get
-  through a tenth of the nets in 30 minutes (run 036), and round 1's slew
-  repair takes most of the stage's hour.
-- CI passed in 27 min 56 s at nice 19 beside the 14-thread detailed route
-  of run 035, over its 20-minute budget; CI's own run on commit `20123b8`
-  passed in 11 min 45 s.
+  global route of the whole design: round 1's slew repair takes most of
+  the stage's 1 h 13 min (run 037), and a wire-length bound there did not
+  get through a tenth of the nets in 30 minutes (run 036).
+- Detailed routing peaked at 44.8 GB at 14 threads (run 037); the memory
+  follows the routed wires, not the threads (run 028), so the route needs
+  a swap file beside the 48 GB, which the repository does not set up, and
+  two routes cannot run side by side.
+- The build to GDS took 3 h 30 min and both revisions' sign-off side by
+  side 1 h 53 min more (run 037), about 5 h 40 min for `make signoff`.
 - OpenROAD's detailed router has no incremental mode (runs 030 and 034),
   and the incremental global route stopped on larger setup repairs on a
-  routed database (GRT-0703, run 033).
-- The ECO stage swaps threshold flavours only. The earlier ECO stage that
-  added and moved cells did not see the new wires of the hold buffers that
-  it moved, since the timer kept their extraction (runs 032 and 033), and
-  each such round cost a full detailed route.
-- The final stage's flavour swaps cannot lift a driver already in SL: on
-  revision A's signed-off database the worst slew is 0.3121 ns at SS
-  against 0.32 (`place21968/A`, run 034), and the pins over 95% of the
-  limit on the flow's extraction are all driven by such cells.
-- The tree's mean insertion delay, 332.6 ps at SS routed (run 033), is
-  above the 300 ps aimed at, and the tree stage places 5,274 hold buffers
-  (run 019: 2,709), most of the increase on scan inputs under different
-  gate copies.
+  routed database (GRT-0703, run 033). The ECO stage and revision B's
+  round therefore swap threshold flavours only, which changes no wire.
+- The clock tree misses two of its aims (not limits): the mean `clk`
+  insertion delay is 334.7 ps at SS (aim about 300 ps), and the clock-pin
+  slew reaches 58.6 ps at TT (aim 50 ps, limit 60 ps) at
+  `u_store.g_bank[3].read_q` (run 037).
 - Tree-stage gate sizing leaves copies up to 32.4 ps from the free-tree
-  mean, since copies held at their slew floor are not sized down (run 032).
+  mean, since copies held at their slew floor are not sized down (run 037,
+  as in run 032).
 - `launch2_data`: the launch outputs leave the FIFO through a 5-to-1
-  read multiplexer, not a register; they set revision A's output setup
-  margin (+9.3 ps, run 034). An output register would add a cycle of
-  latency (6 to 7, within 8).
-- Detailed routing peaked at 44.4 GB at 14 threads (run 034); the memory
-  follows the routed wires, not the threads (run 028), so the route needs
-  a swap file beside the 48 GB, and two routes cannot run side by side.
+  read multiplexer, not a register; they set revision A's least margin
+  (output setup +11.3 ps, run 037). An output register would add a cycle
+  of latency (6 to 7, within 8).
+- Input hold rests on the environment's driver: with an ideal edge, as the
+  timing models see an input, hold from `task0_data[92]` reads -4.05 ps at
+  SS in the model's session, against +12.7 ps at sign-off with the
+  `BUFx4_ASAP7_75t_R` driver (run 037). The chip must time input hold
+  against the models with its own drivers.
 - OpenSTA's fanout count crashed the global-route stage (run 029), so the
   stage's rounds do not judge fanout; repair_design still repairs it.
 - The fast-corner Liberty of the kit's SIMPLE RVT cells has arcs that the
-  slow one lacks (STA-1111 on XOR2, XNOR2 and HAxp5), so the flow's two-corner
-  sessions warn on them; sign-off reads the corners itself.
+  slow one lacks (STA-1111 on XOR2, XNOR2 and HAxp5), so the flow's
+  two-corner sessions warn on them; sign-off reads the corners itself.
 - The resizer's threshold move took a hold buffer (HB4xp67, R) to BUFx4 in
   SL, another cell, as its faster twin (run 034): the round keeps hold
   buffers out of it, and stops on any change that is not a flavour swap.
-- The three-group build (`BANK_GROUPS` = 3) is not covered by the bench, which
-  assumes 256 chunks (design review, I4).
+- The three-group build (`BANK_GROUPS` = 3) is not covered by the bench,
+  which assumes 256 chunks (design review, I4).
+- CI passed in 27 min 56 s at nice 19 beside the 14-thread detailed route
+  of run 035, over its 20-minute budget; CI's own runs on landings pass in
+  about 12 minutes (747 s on the last landing before run 037).
 
 ## Tools
 
@@ -177,16 +139,17 @@ project's sign-off and is not part of this repository.
     bash scripts/run_bench.sh              # the testbench's twelve runs
     python3 -m pytest -q model             # the reference model's tests
 
-Detailed routing runs at 14 threads and peaked at 44.0 GB (run 035): on a
+Detailed routing runs at 14 threads and peaked at 44.8 GB (run 037): on a
 48 GB machine, give it a swap file first (the repository does not set one
-up). In run 035, a clean clone on a new machine, the flow took 3 minutes
-for synthesis and the floorplan, 16 for placement, 10 for the trees, 2 for
-the shift-mode repair, 1 h 12 min for global routing with its two repair
-rounds, 1 h 37 min for the detailed-route stage (1 h 28 min of routing), 5 for the ECO stage's threshold
-swaps and 7 for the final stage and the GDS: 3 h 34 min from the RTL to
-GDS. The ECO stage swaps threshold flavours on the routed database and
-routes nothing again. Both revisions' sign-off, run side by side with
-`SIGNOFF_JOBS=7 make -j2 signoff`, took about 1 h 53 min more.
+up). In run 037, the release build from a clean clone, the flow took 3
+minutes for synthesis and the floorplan, 16 for placement, 10 for the
+trees, 3 for the shift-mode repair, 1 h 13 min for global routing with its
+two repair rounds, 1 h 32 min for the detailed-route stage (1 h 24 min of
+routing), 6 for the extraction and the ECO stage's threshold swaps and 7
+for the final stage and the GDS: 3 h 30 min from the RTL to GDS. The ECO
+stage swaps threshold flavours on the routed database and routes nothing
+again. Both revisions' sign-off, run side by side with
+`SIGNOFF_JOBS=7 make -j2 signoff`, took 1 h 53 min more.
 `SIGNOFF_JOBS` sets the cores of `scripts/signoff.sh`, so that both
 revisions can be judged side by side.
 
