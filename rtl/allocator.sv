@@ -47,11 +47,12 @@ module allocator
   output logic                           lq_resident_push,
   output logic [RECORD_BITS-1:0]         lq_resident_record,
 
-  // Releases
-  input  logic                           rel_valid,
-  input  logic [RECORD_BITS-1:0]         rel_record,
-  input  logic [2:0]                     rel_chunk_count,
-  input  logic [3:0][CHUNK_BITS-1:0]     rel_chunks,
+  // Releases, one lane per launch port
+  input  logic [PORTS-1:0]                        rel_valid,
+  input  logic [PORTS-1:0][RECORD_BITS-1:0]       rel_record,
+  input  logic [PORTS-1:0][2:0]                   rel_chunk_count,
+  input  logic [PORTS-1:0][3:0][CHUNK_BITS-1:0]   rel_chunks,
+  input  logic [4:0]                              rel_chunk_total,
   input  logic                           spill_release,
   input  logic [RECORD_BITS-1:0]         spill_release_record
 );
@@ -342,12 +343,21 @@ module allocator
   logic                   record_taken_found;
   logic                   next_chunk_valid;
 
-  // Releases from the expander and from completion, both in one cycle
+  // Releases from every expander lane and from completion, all in one cycle
+  logic [PORTS:0][3:0][CHUNKS-1:0] chunk_release_each;
+
+  for (genvar k = 0; k < 4; k++) begin : g_release
+    for (genvar p = 0; p < PORTS; p++) begin : g_lane
+      assign chunk_release_each[p][k] = decode_chunk(rel_chunks[p][k], rel_valid[p] && 3'(k) < rel_chunk_count[p]);
+    end
+    assign chunk_release_each[PORTS][k] = decode_chunk(own_release_chunks[k], own_release && 3'(k) < own_release_count);
+  end
+
   always_comb begin
     chunk_release = '0;
-    for (int k = 0; k < 4; k++) begin
-      chunk_release = chunk_release | decode_chunk(rel_chunks[k], rel_valid && 3'(k) < rel_chunk_count);
-      chunk_release = chunk_release | decode_chunk(own_release_chunks[k], own_release && 3'(k) < own_release_count);
+    for (int p = 0; p <= PORTS; p++) begin
+      for (int k = 0; k < 4; k++)
+        chunk_release = chunk_release | chunk_release_each[p][k];
     end
   end
 
@@ -356,10 +366,13 @@ module allocator
   assign chunk_free_next = chunk_kept | chunk_release;
 
   // The search leaves out this cycle's releases, which keeps the release
-  // table off the 256-bit search. A released chunk is offered one cycle
-  // later; the count-based grant still reserves it in the next cycle, and
-  // every reservation granted before the release is covered by the chunks
-  // that were free without it.
+  // lanes off the 256-bit search, so a released chunk is offered one cycle
+  // after the count has it. Every take still finds a free chunk. chunk_free
+  // and chunks_in_use take each release at the same edge, and the count
+  // never exceeds CHUNKS, so the chunks granted and not yet taken never
+  // outnumber the free bits of chunk_free. A task that takes in the next
+  // cycle was granted at least two cycles before and is among them, and
+  // this cycle's take removes one free bit and one untaken chunk together.
   find_first_set #(
     .WIDTH (CHUNKS)
   ) u_chunk_search (
@@ -370,9 +383,13 @@ module allocator
 
   // Both outcomes of this cycle's grant are searched in parallel, so the
   // grant decision only selects the result.
-  assign record_release    = decode_record(rel_record, rel_valid)
-                           | decode_record(own_release_record, own_release)
-                           | decode_record(spill_release_record, spill_release);
+  always_comb begin
+    record_release = decode_record(own_release_record, own_release)
+                   | decode_record(spill_release_record, spill_release);
+    for (int p = 0; p < PORTS; p++)
+      record_release = record_release | decode_record(rel_record[p], rel_valid[p]);
+  end
+
   assign record_kept       = record_free | record_release;
   assign record_after_take = record_kept & ~decode_record(next_record, 1'b1);
 
@@ -395,18 +412,16 @@ module allocator
   // Chunk count in use
   // Every possible grant is added in parallel with the releases, and the
   // one-hot grant only selects the sum.
-  logic [2:0]            released_chunks;
   logic [2:0]            own_released;
   logic [3:0][8:0]       in_use_granted;
   logic [8:0]            in_use_released;
   logic [3:0]            granted_count;
 
-  assign released_chunks = rel_valid ? rel_chunk_count : 3'd0;
   assign own_released    = own_release ? own_release_count : 3'd0;
-  assign in_use_released = chunks_in_use - 9'(released_chunks) - 9'(own_released);
+  assign in_use_released = chunks_in_use - 9'(rel_chunk_total) - 9'(own_released);
 
   for (genvar n = 0; n < 4; n++) begin : g_in_use
-    assign in_use_granted[n] = chunks_in_use + 9'(n + 1) - 9'(released_chunks) - 9'(own_released);
+    assign in_use_granted[n] = chunks_in_use + 9'(n + 1) - 9'(rel_chunk_total) - 9'(own_released);
   end
 
   always_comb begin
@@ -455,6 +470,21 @@ module allocator
   always_ff @(posedge clk) begin
     if (rst_n && take_any)
       assert (next_chunk_valid);
+  end
+
+  // Only chunks and records in use are released, the lane total matches
+  // the lanes, and the count covers every chunk taken and not yet released
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      automatic logic [4:0] lane_sum = 5'd0;
+      for (int p = 0; p < PORTS; p++)
+        lane_sum += rel_valid[p] ? 5'(rel_chunk_count[p]) : 5'd0;
+      assert (rel_chunk_total == lane_sum);
+      assert ((chunk_release & chunk_free) == '0);
+      assert ((record_release & record_free) == '0);
+      assert (9'(rel_chunk_total) + 9'(own_released) <= chunks_in_use);
+      assert (9'($countones(~chunk_free)) <= chunks_in_use);
+    end
   end
 
 endmodule

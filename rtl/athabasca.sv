@@ -238,11 +238,12 @@ module athabasca
   logic                            stage_rd_last;
   logic [BEAT_BITS-1:0]            stage_rd_data;
 
-  // Releases
-  logic                            rel_valid;
-  logic [RECORD_BITS-1:0]          rel_record;
-  logic [2:0]                      rel_chunk_count;
-  logic [3:0][CHUNK_BITS-1:0]      rel_chunks;
+  // Releases, one lane per launch port
+  logic [PORTS-1:0]                         rel_valid;
+  logic [PORTS-1:0][RECORD_BITS-1:0]        rel_record;
+  logic [PORTS-1:0][2:0]                    rel_chunk_count;
+  logic [PORTS-1:0][3:0][CHUNK_BITS-1:0]    rel_chunks;
+  logic [4:0]                               rel_chunk_total;
 
   // Counter events
   logic                            evt_task_accepted;
@@ -309,6 +310,7 @@ module athabasca
     .rel_record           (rel_record),
     .rel_chunk_count      (rel_chunk_count),
     .rel_chunks           (rel_chunks),
+    .rel_chunk_total      (rel_chunk_total),
     .spill_release        (spill_release),
     .spill_release_record (spill_release_record)
   );
@@ -456,6 +458,7 @@ module athabasca
     .rel_record          (rel_record),
     .rel_chunk_count     (rel_chunk_count),
     .rel_chunks          (rel_chunks),
+    .rel_chunk_total     (rel_chunk_total),
     .evt_groups_launched (evt_groups_launched),
     .launch0_valid       (launch0_valid),
     .launch0_ready       (launch0_ready),

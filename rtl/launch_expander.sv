@@ -46,11 +46,12 @@ module launch_expander
   output logic                         stage_rd_last,
   input  logic [255:0]                 stage_rd_data,
 
-  // release
-  output logic                         rel_valid,
-  output logic [6:0]                   rel_record,
-  output logic [2:0]                   rel_chunk_count,
-  output logic [3:0][7:0]              rel_chunks,
+  // release, one lane per launch port
+  output logic [3:0]                   rel_valid,
+  output logic [3:0][6:0]              rel_record,
+  output logic [3:0][2:0]              rel_chunk_count,
+  output logic [3:0][3:0][7:0]         rel_chunks,
+  output logic [4:0]                   rel_chunk_total,
 
   // counter event
   output logic [2:0]                   evt_groups_launched,
@@ -427,7 +428,8 @@ module launch_expander
     .rel_valid            (rel_valid),
     .rel_record           (rel_record),
     .rel_chunk_count      (rel_chunk_count),
-    .rel_chunks           (rel_chunks)
+    .rel_chunks           (rel_chunks),
+    .rel_chunk_total      (rel_chunk_total)
   );
 
   always_ff @(posedge clk) begin

@@ -21,11 +21,12 @@ module release_table
   input  logic [3:0]                accept_last,
   input  logic [3:0][SLOT_BITS-1:0] accept_slot,
 
-  // release
-  output logic                      rel_valid,
-  output logic [6:0]                rel_record,
-  output logic [2:0]                rel_chunk_count,
-  output logic [3:0][7:0]           rel_chunks
+  // releases, one lane per launch port
+  output logic [3:0]                rel_valid,
+  output logic [3:0][6:0]           rel_record,
+  output logic [3:0][2:0]           rel_chunk_count,
+  output logic [3:0][3:0][7:0]      rel_chunks,
+  output logic [4:0]                rel_chunk_total
 );
 
   logic [SLOTS-1:0]           valid;
@@ -60,46 +61,94 @@ module release_table
   // Release
   // ==========================================================================
 
-  // One release a cycle, lowest slot first. The choice is made a cycle
-  // ahead from the next state of the slots and registered, so the release
-  // outputs start from a one-hot register.
+  // Every slot finished in a cycle is released in the next one, however
+  // many finish together. release_select frees the slots, and the lanes
+  // below carry their records and chunks to the allocator.
   logic [SLOTS-1:0][3:0]      remaining_next;
-  logic [SLOTS-1:0]           release_next;
 
   always_comb begin
-    logic found;
-    found        = 1'b0;
-    release_next = '0;
-    for (int k = 0; k < SLOTS; k++) begin
+    for (int k = 0; k < SLOTS; k++)
       done[k] = valid_next[k] && (remaining_next[k] == 4'd0);
-      if (done[k] && !found) begin
-        release_next[k] = 1'b1;
-        found           = 1'b1;
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_select <= '0;
     end else begin
-      release_select <= release_next;
+      release_select <= done;
     end
   end
 
+  // Release lanes
+  // Lane p carries the task that port p finishes with its last transfer. A
+  // task finished by several ports in one cycle goes to the lowest of them,
+  // so every released slot has exactly one lane. The fields are read with
+  // accept_slot, which comes from registers, so accept_last passes no more
+  // gates to the lane flag than to done, and the allocator takes every
+  // release field straight from a flop.
+  logic [3:0]                 lane_release;
+  logic [3:0]                 lane_release_next;
+  logic [3:0][6:0]            lane_record;
+  logic [3:0][2:0]            lane_chunk_count;
+  logic [3:0][3:0][7:0]       lane_chunks;
+
   always_comb begin
-    rel_valid       = |release_select;
-    rel_record      = '0;
-    rel_chunk_count = '0;
-    rel_chunks      = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (release_select[k]) begin
-        rel_record      = rel_record | record[k];
-        rel_chunk_count = rel_chunk_count | chunk_count[k];
-        rel_chunks      = rel_chunks | chunks[k];
+    for (int p = 0; p < 4; p++) begin
+      logic [3:0] outstanding;
+      outstanding          = remaining[accept_slot[p]];
+      lane_release_next[p] = accept_last[p];
+      for (int q = 0; q < 4; q++) begin
+        if (accept_slot[q] == accept_slot[p]) begin
+          outstanding[q] = outstanding[q] && !accept_last[q];
+          if (q < p)
+            lane_release_next[p] = lane_release_next[p] && !accept_last[q];
+        end
       end
+      lane_release_next[p] = lane_release_next[p] && (outstanding == 4'd0);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_release <= '0;
+    end else begin
+      lane_release <= lane_release_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      lane_record[p]      <= record[accept_slot[p]];
+      lane_chunk_count[p] <= chunk_count[accept_slot[p]];
+      lane_chunks[p]      <= chunks[accept_slot[p]];
+    end
+  end
+
+  assign rel_valid       = lane_release;
+  assign rel_record      = lane_record;
+  assign rel_chunk_count = lane_chunk_count;
+  assign rel_chunks      = lane_chunks;
+
+  // Chunk total of the released lanes
+  // The total of every subset of lanes is summed from the early lane counts
+  // and registered, and the lane flags only select one of them. The
+  // allocator's count then takes the total through a multiplexer, with no
+  // adder ahead of its own.
+  logic [15:0][4:0]           lane_total;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 16; m++) begin
+      logic [4:0] total;
+      total = 5'd0;
+      for (int p = 0; p < 4; p++) begin
+        if (m[p])
+          total = total + 5'(chunk_count[accept_slot[p]]);
+      end
+      lane_total[m] <= total;
+    end
+  end
+
+  assign rel_chunk_total = lane_total[lane_release];
 
   // ==========================================================================
   // Entries
@@ -135,10 +184,12 @@ module release_table
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     logic [3:0] finished;
+    logic [3:0] carried;
 
     // Ports that accept their last transfer of this task
     for (genvar p = 0; p < 4; p++) begin : g_port
       assign finished[p] = accept_last[p] && (accept_slot[p] == SLOT_BITS'(k));
+      assign carried[p]  = rel_valid[p] && (rel_record[p] == record[k]) && (rel_chunk_count[p] == chunk_count[k]);
     end
 
     assign remaining_next[k] = allocate_select[k] ? allocate_receive : remaining[k] & ~finished;
@@ -165,12 +216,23 @@ module release_table
         assert ((finished & ~(valid[k] ? remaining[k] : 4'd0)) == 4'd0);
       end
     end
+
+    // A released slot reaches the allocator on exactly one lane. Live
+    // slots hold distinct records, so the record names the slot.
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        if (valid[k])
+          assert ($countones(carried) == (release_select[k] ? 1 : 0));
+        assert (!(release_select[k] && !valid[k]));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(allocate && !free_available));
       assert (!(allocate && allocate_receive == 4'd0));
+      assert ($countones(rel_valid) == $countones(release_select));
     end
   end
 
