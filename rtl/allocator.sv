@@ -203,12 +203,22 @@ module allocator
     grant_base   <= cfg_spill_base;
   end
 
-  // Spilled tasks from grant until they leave the spill queue
+  // Spilled tasks held
+  // A task is held from its grant until its read back starts, or until its
+  // release when it has no mesh groups. A read back can start in the cycle
+  // of another task's release, so both are taken from the count, in
+  // parallel with the grant.
+  logic [4:0]                 spill_tasks_kept;
+
+  assign spill_tasks_kept = spill_tasks - 5'(spill_done) - 5'(spill_release);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_tasks <= 5'd0;
+    end else if (grant_now && grant_now_spilled) begin
+      spill_tasks <= spill_tasks_kept + 5'd1;
     end else begin
-      spill_tasks <= spill_tasks + 5'(grant_now && grant_now_spilled) - 5'(spill_done);
+      spill_tasks <= spill_tasks_kept;
     end
   end
 
@@ -484,6 +494,7 @@ module allocator
       assert ((record_release & record_free) == '0);
       assert (9'(rel_chunk_total) + 9'(own_released) <= chunks_in_use);
       assert (9'($countones(~chunk_free)) <= chunks_in_use);
+      assert (5'(spill_done) + 5'(spill_release) <= spill_tasks);
     end
   end
 

@@ -208,6 +208,7 @@ module spill_path
   logic                   aw_load;
   logic                   aw_handshake;
   logic                   b_handshake;
+  logic                   b_response;
 
   assign aw_port       = order_port[order_address[5:0]];
   assign aw_entry_last = order_last[order_address[5:0]];
@@ -227,6 +228,7 @@ module spill_path
       writes_outstanding <= 7'd0;
       aw_count           <= 8'd0;
       b_count            <= 8'd0;
+      b_response         <= 1'b0;
     end else begin
       if (aw_load) begin
         aw_valid_q    <= 1'b1;
@@ -235,8 +237,9 @@ module spill_path
         aw_valid_q <= 1'b0;
       end
       writes_outstanding <= writes_outstanding + 7'(aw_load) - 7'(b_handshake);
-      aw_count <= aw_count + 8'(aw_handshake);
-      b_count  <= b_count + 8'(b_handshake);
+      aw_count   <= aw_count + 8'(aw_handshake);
+      b_count    <= b_count + 8'(b_response);
+      b_response <= b_handshake;
     end
   end
 
@@ -511,35 +514,54 @@ module spill_path
   // Spill queue
   // ==========================================================================
 
-  // Tasks whose last AW has issued, tagged with the AW count they wait for
+  // Tasks whose last AW has issued, tagged with the AW count of that line.
+  // Write responses return in AW order, so the head's tag is always the
+  // next one met, and the head leaves at its last response. A task without
+  // groups is released from there, in the cycle after that response,
+  // whatever the read back is doing. A task with groups moves on to the
+  // read-back queue.
   logic [15:0][RECORD_BITS-1:0] queue_record;
   logic [15:0][7:0]             queue_tag;
   logic [15:0]                  queue_zero;
   logic [4:0]                   queue_write;
   logic [4:0]                   queue_read;
+  logic [4:0]                   queue_read_next;
+  logic [7:0]                   b_count_next;
   logic                         queue_valid;
+  logic                         queue_due;
   logic                         queue_written;
-  logic [7:0]                   queue_lag;
-  logic                         queue_pop;
-  logic [RECORD_BITS-1:0]       head_record;
-  logic                         head_zero;
+  logic [RECORD_BITS-1:0]       queue_head_record;
+  logic                         queue_head_zero;
 
-  assign queue_valid   = queue_write != queue_read;
-  assign head_record   = queue_record[queue_read[3:0]];
-  assign head_zero     = queue_zero[queue_read[3:0]];
-  assign queue_lag     = b_count - queue_tag[queue_read[3:0]];
-  assign queue_written = queue_valid && (queue_lag < 8'd128);
+  // Head and its match, one cycle ahead
+  // Responses are counted from the registered handshake, and the head is
+  // registered together with whether the next response is its last, so
+  // l2_bvalid only reaches b_response and the release comes from flops. A
+  // task pushed in this cycle is left out of the lookahead, which is safe
+  // because its own last response reaches b_response two cycles later at
+  // the earliest.
+  assign queue_valid     = queue_write != queue_read;
+  assign queue_written   = b_response && queue_due;
+  assign queue_read_next = queue_read + 5'(queue_written);
+  assign b_count_next    = b_count + 8'(b_response);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= 5'd0;
       queue_read  <= 5'd0;
+      queue_due   <= 1'b0;
     end else begin
       if (aw_handshake && aw_last_q)
         queue_write <= queue_write + 5'd1;
-      if (queue_pop)
-        queue_read <= queue_read + 5'd1;
+      queue_read <= queue_read_next;
+      queue_due  <= (queue_write != queue_read_next)
+                 && (queue_tag[queue_read_next[3:0]] == b_count_next + 8'd1);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_head_record <= queue_record[queue_read_next[3:0]];
+    queue_head_zero   <= queue_zero[queue_read_next[3:0]];
   end
 
   always_ff @(posedge clk) begin
@@ -547,6 +569,60 @@ module spill_path
       queue_record[queue_write[3:0]] <= aw_record_q;
       queue_tag[queue_write[3:0]]    <= aw_count + 8'd1;
       queue_zero[queue_write[3:0]]   <= aw_zero_q;
+    end
+  end
+
+  assign release_valid  = queue_written && queue_head_zero;
+  assign release_record = queue_head_record;
+
+  // Read-back queue
+  // Written tasks with groups, in the order of their last responses. The
+  // free entry at the write pointer takes the spill queue's head in every
+  // cycle, and a push only moves the pointer. The prefetch starts on the
+  // push itself, so this queue adds no cycle ahead of a read back.
+  logic [15:0][RECORD_BITS-1:0] readback_record;
+  logic [4:0]                   readback_write;
+  logic [4:0]                   readback_read;
+  logic                         readback_valid;
+  logic                         readback_full;
+  logic                         readback_push;
+  logic                         readback_pop;
+  logic [RECORD_BITS-1:0]       head_record;
+
+  assign readback_valid = readback_write != readback_read;
+  assign readback_full  = (readback_write[3:0] == readback_read[3:0]) && (readback_write[4] != readback_read[4]);
+  assign readback_push  = queue_written && !queue_head_zero;
+  assign head_record    = readback_record[readback_read[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readback_write <= 5'd0;
+      readback_read  <= 5'd0;
+    end else begin
+      if (readback_push)
+        readback_write <= readback_write + 5'd1;
+      if (readback_pop)
+        readback_read <= readback_read + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!readback_full)
+      readback_record[readback_write[3:0]] <= queue_head_record;
+  end
+
+  // Neither queue overflows, the lookahead matches the head, and a head
+  // leaves at its last response
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(aw_handshake && aw_last_q && (queue_write - queue_read) == 5'd16));
+      assert (!(readback_push && readback_full));
+      if (b_response) begin
+        assert (queue_due == (queue_valid && (queue_tag[queue_read[3:0]] == b_count + 8'd1)));
+        assert (!queue_due || (queue_head_record == queue_record[queue_read[3:0]]
+                            && queue_head_zero == queue_zero[queue_read[3:0]]));
+      end
+      assert (!(queue_valid && (8'(b_count - queue_tag[queue_read[3:0]]) < 8'd128)));
     end
   end
 
@@ -589,22 +665,19 @@ module spill_path
                     && (stage_free >= 7'(fetch_lines) + 7'd1)
                     && !staged_full;
 
-  // A task leaves the spill queue when its staging space is reserved
-  assign queue_pop = ((fetch_state == FETCH_IDLE) && queue_written && head_zero)
-                  || staged_push;
+  // A task leaves the read-back queue when its staging space is reserved
+  assign readback_pop = staged_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_state   <= FETCH_IDLE;
       ar_valid_q    <= 1'b0;
-      release_valid <= 1'b0;
       spill_done    <= 1'b0;
     end else begin
-      release_valid <= (fetch_state == FETCH_IDLE) && queue_written && head_zero;
-      spill_done    <= queue_pop;
+      spill_done    <= readback_pop;
       case (fetch_state)
         FETCH_IDLE: begin
-          if (queue_written && !head_zero)
+          if (readback_valid || readback_push)
             fetch_state <= FETCH_RECORD;
         end
         FETCH_RECORD: begin
@@ -634,7 +707,6 @@ module spill_path
   end
 
   always_ff @(posedge clk) begin
-    release_record <= head_record;
     if (fetch_state == FETCH_DATA) begin
       fetch_record <= head_record;
       fetch_base   <= rec_rd_data[REC_BASE_LSB +: BASE_BITS];
