@@ -50,9 +50,10 @@ module allocator
   // Releases, one lane per launch port
   input  logic [PORTS-1:0]                        rel_valid,
   input  logic [PORTS-1:0][RECORD_BITS-1:0]       rel_record,
-  input  logic [PORTS-1:0][2:0]                   rel_chunk_count,
-  input  logic [PORTS-1:0][3:0][CHUNK_BITS-1:0]   rel_chunks,
   input  logic [4:0]                              rel_chunk_total,
+  input  logic                                    drain_valid,
+  input  logic [2:0]                              drain_chunk_count,
+  input  logic [3:0][CHUNK_BITS-1:0]              drain_chunks,
   input  logic                           spill_release,
   input  logic [RECORD_BITS-1:0]         spill_release_record
 );
@@ -353,21 +354,12 @@ module allocator
   logic                   record_taken_found;
   logic                   next_chunk_valid;
 
-  // Releases from every expander lane and from completion, all in one cycle
-  logic [PORTS:0][3:0][CHUNKS-1:0] chunk_release_each;
-
-  for (genvar k = 0; k < 4; k++) begin : g_release
-    for (genvar p = 0; p < PORTS; p++) begin : g_lane
-      assign chunk_release_each[p][k] = decode_chunk(rel_chunks[p][k], rel_valid[p] && 3'(k) < rel_chunk_count[p]);
-    end
-    assign chunk_release_each[PORTS][k] = decode_chunk(own_release_chunks[k], own_release && 3'(k) < own_release_count);
-  end
-
+  // Chunks drained by the release table and released by completion
   always_comb begin
     chunk_release = '0;
-    for (int p = 0; p <= PORTS; p++) begin
-      for (int k = 0; k < 4; k++)
-        chunk_release = chunk_release | chunk_release_each[p][k];
+    for (int k = 0; k < 4; k++) begin
+      chunk_release = chunk_release | decode_chunk(drain_chunks[k], drain_valid && 3'(k) < drain_chunk_count);
+      chunk_release = chunk_release | decode_chunk(own_release_chunks[k], own_release && 3'(k) < own_release_count);
     end
   end
 
@@ -375,14 +367,14 @@ module allocator
   assign chunk_kept      = chunk_free & ~chunk_take;
   assign chunk_free_next = chunk_kept | chunk_release;
 
-  // The search leaves out this cycle's releases, which keeps the release
-  // lanes off the 256-bit search, so a released chunk is offered one cycle
-  // after the count has it. Every take still finds a free chunk. chunk_free
-  // and chunks_in_use take each release at the same edge, and the count
-  // never exceeds CHUNKS, so the chunks granted and not yet taken never
-  // outnumber the free bits of chunk_free. A task that takes in the next
-  // cycle was granted at least two cycles before and is among them, and
-  // this cycle's take removes one free bit and one untaken chunk together.
+  // The count frees a launched task's chunks in the cycle after its last
+  // transfer, and the free vector gains them later, one release table slot
+  // a cycle, and a cycle later again at the search, which leaves out this
+  // cycle's releases. Every take still finds a free chunk. The free chunks
+  // outside the backlog cover every task granted before the backlog began.
+  // While it lasts, the vector gains at least one chunk a cycle and takes
+  // remove at most one, and a task granted on the backlog's chunks takes its
+  // first chunk no earlier than the third cycle after their release.
   find_first_set #(
     .WIDTH (CHUNKS)
   ) u_chunk_search (
@@ -482,18 +474,12 @@ module allocator
       assert (next_chunk_valid);
   end
 
-  // Only chunks and records in use are released, the lane total matches
-  // the lanes, and the count covers every chunk taken and not yet released
+  // Only chunks and records in use are released
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      automatic logic [4:0] lane_sum = 5'd0;
-      for (int p = 0; p < PORTS; p++)
-        lane_sum += rel_valid[p] ? 5'(rel_chunk_count[p]) : 5'd0;
-      assert (rel_chunk_total == lane_sum);
       assert ((chunk_release & chunk_free) == '0);
       assert ((record_release & record_free) == '0);
       assert (9'(rel_chunk_total) + 9'(own_released) <= chunks_in_use);
-      assert (9'($countones(~chunk_free)) <= chunks_in_use);
       assert (5'(spill_done) + 5'(spill_release) <= spill_tasks);
     end
   end

@@ -241,9 +241,10 @@ module athabasca
   // Releases, one lane per launch port
   logic [PORTS-1:0]                         rel_valid;
   logic [PORTS-1:0][RECORD_BITS-1:0]        rel_record;
-  logic [PORTS-1:0][2:0]                    rel_chunk_count;
-  logic [PORTS-1:0][3:0][CHUNK_BITS-1:0]    rel_chunks;
   logic [4:0]                               rel_chunk_total;
+  logic                                     drain_valid;
+  logic [2:0]                               drain_chunk_count;
+  logic [3:0][CHUNK_BITS-1:0]               drain_chunks;
 
   // Counter events
   logic                            evt_task_accepted;
@@ -308,9 +309,10 @@ module athabasca
     .lq_resident_record   (lq_resident_record),
     .rel_valid            (rel_valid),
     .rel_record           (rel_record),
-    .rel_chunk_count      (rel_chunk_count),
-    .rel_chunks           (rel_chunks),
     .rel_chunk_total      (rel_chunk_total),
+    .drain_valid          (drain_valid),
+    .drain_chunk_count    (drain_chunk_count),
+    .drain_chunks         (drain_chunks),
     .spill_release        (spill_release),
     .spill_release_record (spill_release_record)
   );
@@ -456,9 +458,10 @@ module athabasca
     .stage_rd_data       (stage_rd_data),
     .rel_valid           (rel_valid),
     .rel_record          (rel_record),
-    .rel_chunk_count     (rel_chunk_count),
-    .rel_chunks          (rel_chunks),
     .rel_chunk_total     (rel_chunk_total),
+    .drain_valid         (drain_valid),
+    .drain_chunk_count   (drain_chunk_count),
+    .drain_chunks        (drain_chunks),
     .evt_groups_launched (evt_groups_launched),
     .launch0_valid       (launch0_valid),
     .launch0_ready       (launch0_ready),

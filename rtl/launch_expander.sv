@@ -49,9 +49,10 @@ module launch_expander
   // release, one lane per launch port
   output logic [3:0]                   rel_valid,
   output logic [3:0][6:0]              rel_record,
-  output logic [3:0][2:0]              rel_chunk_count,
-  output logic [3:0][3:0][7:0]         rel_chunks,
   output logic [4:0]                   rel_chunk_total,
+  output logic                         drain_valid,
+  output logic [2:0]                   drain_chunk_count,
+  output logic [3:0][7:0]              drain_chunks,
 
   // counter event
   output logic [2:0]                   evt_groups_launched,
@@ -427,9 +428,10 @@ module launch_expander
     .accept_slot          (accept_slot),
     .rel_valid            (rel_valid),
     .rel_record           (rel_record),
-    .rel_chunk_count      (rel_chunk_count),
-    .rel_chunks           (rel_chunks),
-    .rel_chunk_total      (rel_chunk_total)
+    .rel_chunk_total      (rel_chunk_total),
+    .drain_valid          (drain_valid),
+    .drain_chunk_count    (drain_chunk_count),
+    .drain_chunks         (drain_chunks)
   );
 
   always_ff @(posedge clk) begin

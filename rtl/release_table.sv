@@ -24,9 +24,12 @@ module release_table
   // releases, one lane per launch port
   output logic [3:0]                rel_valid,
   output logic [3:0][6:0]           rel_record,
-  output logic [3:0][2:0]           rel_chunk_count,
-  output logic [3:0][3:0][7:0]      rel_chunks,
-  output logic [4:0]                rel_chunk_total
+  output logic [4:0]                rel_chunk_total,
+
+  // released chunks into the free vector, one slot a cycle
+  output logic                      drain_valid,
+  output logic [2:0]                drain_chunk_count,
+  output logic [3:0][7:0]           drain_chunks
 );
 
   logic [SLOTS-1:0]           valid;
@@ -39,6 +42,10 @@ module release_table
   logic [SLOTS-1:0]           done;
   logic [SLOTS-1:0]           release_select;
   logic [SLOTS-1:0]           allocate_select;
+  logic [SLOTS-1:0]           draining;
+  logic [SLOTS-1:0]           draining_next;
+  logic [SLOTS-1:0]           drain_select;
+  logic [SLOTS-1:0]           drain_next;
 
   // ==========================================================================
   // Free slot
@@ -48,7 +55,7 @@ module release_table
     free_slot       = '0;
     allocate_select = '0;
     for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (!valid[k]) begin
+      if (!valid[k] && !draining[k]) begin
         free_slot       = SLOT_BITS'(k);
         allocate_select = '0;
         allocate_select[k] = allocate;
@@ -62,8 +69,9 @@ module release_table
   // ==========================================================================
 
   // Every slot finished in a cycle is released in the next one, however
-  // many finish together. release_select frees the slots, and the lanes
-  // below carry their records and chunks to the allocator.
+  // many finish together. The lanes below carry the records and chunk
+  // counts to the allocator, and the slots then drain their chunks into the
+  // free vector one a cycle.
   logic [SLOTS-1:0][3:0]      remaining_next;
 
   always_comb begin
@@ -90,7 +98,6 @@ module release_table
   logic [3:0]                 lane_release_next;
   logic [3:0][6:0]            lane_record;
   logic [3:0][2:0]            lane_chunk_count;
-  logic [3:0][3:0][7:0]       lane_chunks;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -120,35 +127,61 @@ module release_table
     for (int p = 0; p < 4; p++) begin
       lane_record[p]      <= record[accept_slot[p]];
       lane_chunk_count[p] <= chunk_count[accept_slot[p]];
-      lane_chunks[p]      <= chunks[accept_slot[p]];
     end
   end
 
-  assign rel_valid       = lane_release;
-  assign rel_record      = lane_record;
-  assign rel_chunk_count = lane_chunk_count;
-  assign rel_chunks      = lane_chunks;
+  assign rel_valid  = lane_release;
+  assign rel_record = lane_record;
 
   // Chunk total of the released lanes
-  // The total of every subset of lanes is summed from the early lane counts
-  // and registered, and the lane flags only select one of them. The
-  // allocator's count then takes the total through a multiplexer, with no
-  // adder ahead of its own.
-  logic [15:0][4:0]           lane_total;
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 16; m++) begin
-      logic [4:0] total;
-      total = 5'd0;
-      for (int p = 0; p < 4; p++) begin
-        if (m[p])
-          total = total + 5'(chunk_count[accept_slot[p]]);
-      end
-      lane_total[m] <= total;
+  always_comb begin
+    rel_chunk_total = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (lane_release[p])
+        rel_chunk_total = rel_chunk_total + 5'(lane_chunk_count[p]);
     end
   end
 
-  assign rel_chunk_total = lane_total[lane_release];
+  // Chunk drain
+  // A released slot with chunks drains them into the allocator's free
+  // vector, lowest slot first, and is free again once drained. The first
+  // slot released in a cycle drains in the cycle of its release. The choice
+  // is made a cycle ahead and registered, so the drain outputs start from a
+  // one-hot register.
+  always_comb begin
+    logic found;
+    found         = 1'b0;
+    drain_next    = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      draining_next[k] = (draining[k] && !drain_select[k]) || (done[k] && chunk_count[k] != 3'd0);
+      if (draining_next[k] && !found) begin
+        drain_next[k] = 1'b1;
+        found         = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining     <= '0;
+      drain_select <= '0;
+    end else begin
+      draining     <= draining_next;
+      drain_select <= drain_next;
+    end
+  end
+
+  always_comb begin
+    drain_valid       = |drain_select;
+    drain_chunk_count = '0;
+    drain_chunks      = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (drain_select[k]) begin
+        drain_chunk_count = drain_chunk_count | chunk_count[k];
+        drain_chunks      = drain_chunks | chunks[k];
+      end
+    end
+  end
 
   // ==========================================================================
   // Entries
@@ -170,7 +203,7 @@ module release_table
     if (!rst_n) begin
       free_available <= 1'b1;
     end else begin
-      free_available <= !(&valid_next);
+      free_available <= !(&(valid_next | draining_next));
     end
   end
 
@@ -189,7 +222,7 @@ module release_table
     // Ports that accept their last transfer of this task
     for (genvar p = 0; p < 4; p++) begin : g_port
       assign finished[p] = accept_last[p] && (accept_slot[p] == SLOT_BITS'(k));
-      assign carried[p]  = rel_valid[p] && (rel_record[p] == record[k]) && (rel_chunk_count[p] == chunk_count[k]);
+      assign carried[p]  = rel_valid[p] && (rel_record[p] == record[k]);
     end
 
     assign remaining_next[k] = allocate_select[k] ? allocate_receive : remaining[k] & ~finished;
@@ -224,15 +257,21 @@ module release_table
         if (valid[k])
           assert ($countones(carried) == (release_select[k] ? 1 : 0));
         assert (!(release_select[k] && !valid[k]));
+        assert (!(draining[k] && valid[k] && !release_select[k]));
+        assert (!(drain_select[k] && !draining[k]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      automatic logic [4:0] slot_sum = 5'd0;
       assert (!(allocate && !free_available));
       assert (!(allocate && allocate_receive == 4'd0));
+      for (int k = 0; k < SLOTS; k++)
+        slot_sum += release_select[k] ? 5'(chunk_count[k]) : 5'd0;
       assert ($countones(rel_valid) == $countones(release_select));
+      assert (rel_chunk_total == slot_sum);
     end
   end
 
