@@ -249,14 +249,19 @@ specification, section 8.
 ============ ======== =========== ================== ==============================
 Domain       Clock    Reset       Release            After the release
 ============ ======== =========== ================== ==============================
-core         ``clk``  ``rst_n``   second rising edge ``taskN_ready`` stays low
-                                  of ``clk`` after   until the configuration load
-                                  ``rst_n`` rises    from the ``pclk`` side has
-                                                     landed, within 10 ``pclk``
+core         ``clk``  ``rst_n``,  second rising edge ``taskN_ready`` stays low
+                      taken at a  of ``clk`` after   until the configuration load
+                      rising edge ``rst_n`` rises    from the ``pclk`` side has
+                      of ``clk``                     landed, within 10 ``pclk``
                                                      periods. Each task port then
                                                      discards beats until a first
                                                      beat. The next launch stream
-                                                     is dealt from core 0.
+                                                     is dealt from core 0. An APB
+                                                     access that needs the core
+                                                     domain is not allowed before
+                                                     ``clk`` has had a rising
+                                                     edge with ``rst_n`` low
+                                                     since power-up.
 APB          ``pclk`` ``presetn`` second rising edge ``apb_pready`` is low through
                                   of ``pclk`` after  the third edge. CTRL,
                                   ``presetn`` rises  WATERMARK and SPILL_BASE

@@ -151,20 +151,22 @@ stable, until the beat is accepted.
 
 A port expects a first beat after a reset and after the last beat of each
 task. ``taskN_first``, ``taskN_beats`` and ``taskN_groups`` are read only on a
-beat that the port expects as a first beat. On other beats they are ignored,
-so a payload beat may carry any value there. A beat presented with
-``taskN_first`` low while a first beat is expected is accepted and discarded.
-This is how a port frames itself again after a reset.
+beat that the port expects as a first beat. On other beats ``taskN_beats`` and
+``taskN_groups`` are ignored, and ``taskN_first`` must be low, since after a
+reset a port takes any beat with ``taskN_first`` high as a first beat. A beat
+presented with ``taskN_first`` low while a first beat is expected is accepted
+and discarded. This is how a port frames itself again after a reset.
 
 A first beat is accepted only after its reservation has been granted
 (section 3), at the earliest in the cycle after ``taskN_valid`` rose. A beat
 of a resident task that completes a chunk (the fourth of a chunk, or the
-task's last) waits for a chunk write slot in the next cycle, and is accepted
-within 24 cycles (28 with three bank groups) of being presented. Other beats
-of a resident task do not wait. The
-beats of a spilled task wait for the shared spill intake of one beat per cycle
-and for free space in the write-combining buffer. A testbench must not assume
-that a beat is accepted in any particular cycle beyond these rules.
+task's last) waits for a chunk write slot in the next cycle. When it is first
+presented in cycle p, it is accepted by cycle p + 24 (p + 28 with three bank
+groups). A first beat waits for its reservation instead. Other beats of a
+resident task do not wait. The beats of a spilled task wait for the shared
+spill intake of one beat per cycle and for free space in the write-combining
+buffer. A testbench must not assume that a beat is accepted in any particular
+cycle beyond these rules.
 
 3 Reservation and release
 =========================
@@ -178,17 +180,21 @@ record. A spilled task needs a record only. The store holds
 from the grant of their task until its release.
 
 One reservation is granted per cycle. The ports that present an expected first
-beat are served in round-robin order. At the grant the task is spilled when
+beat are served in round-robin order. The round-robin pointer is at port 0
+after a core reset, and it does not move while first beats are held by a reset
+or by the configuration load. At the grant the task is spilled when
 ``CTRL.spill_enable`` is 1 and
 
     chunks in use + chunks needed > ``WATERMARK``
 
 and is resident otherwise. A resident task that does not fit in the free
-chunks waits, as does a task that finds no free record, or that must be spilled
-while 16 spilled tasks are held (section 5). A waiting port keeps the
-round-robin pointer, and no other port is granted anything until the waiting
-port's reservation is granted. A watermark of 64 x ``BANK_GROUPS`` therefore
-spills exactly the tasks that do not fit, and a higher one never spills.
+chunks waits, as does a task that finds no free record, or that must be
+spilled while 16 spilled tasks are held (section 5) or while the previous
+spilled task of its port has not yet presented its last write address. A
+waiting port keeps the round-robin pointer, and no other port is granted
+anything until the waiting port's reservation is granted. A watermark of
+64 x ``BANK_GROUPS`` therefore spills exactly the tasks that do not fit, and
+one of 64 x ``BANK_GROUPS`` + 4 or more never spills.
 
 The record granted is the lowest-numbered free record. The spill base address
 in force at the grant is kept with the task and used for all its lines.
@@ -204,7 +210,7 @@ Task                    Released when
 ======================= ==========================================================
 resident, 1 or more     every receiving launch port has accepted the task's last
 groups                  transfer
-resident, no groups     its last beat has been written, without any launch
+resident, no groups     its last beat has been accepted, without any launch
 spilled, 1 or more      every receiving launch port has accepted the task's last
 groups                  transfer
 spilled, no groups      every write response of its lines has returned, without
@@ -249,17 +255,23 @@ in the cycle in which ``rst_n`` falls (section 8.1). While
 Every core receives its streams in launch order, one complete stream after
 another. A testbench can therefore check a run by finding one order of all
 launched tasks in which every core sees its tasks and in which the dealing rule
-holds from task to task. A stream that has started on one core runs to its
-end whatever the other cores do, except that a staged task delivers each
-payload beat to all its receiving cores together and holds its payload beats
-while any of its receiving cores is not ready. The launch queue is served in
-order. A task whose receiving cores include a core that is held off by
-``launchN_ready`` waits at the head of the queue once that core's stream and
-its one waiting task are taken, and the tasks behind it wait with it.
+holds from task to task. The launch queue is served in order, and the tasks
+behind its head wait with it. At most eight launched tasks await their
+release, and each core has one stream and one waiting task. A stream ends when
+its last transfer enters the port's credit FIFO of five transfers, so it runs
+to its end whatever the other cores do, except that a staged task issues each
+transfer to all its receiving cores together, when each has a free FIFO entry.
+A resident task leaves the head when none of its receiving cores has a waiting
+task. A staged task leaves the head when its receiving cores have neither a
+stream nor a waiting task and no earlier staged task is still being issued. A
+core held off by ``launchN_ready`` therefore takes tasks until its FIFO is
+full, its stream cannot end and one task waits, and a staged task with more
+transfers than that core can take stops every later staged task.
 
 The first transfer of a resident task leaves at most 8 cycles after the
 acceptance of its last beat, when its receiving cores are ready and are not
-streaming an earlier task. This holds whatever the other task ports do.
+streaming an earlier task, and every earlier task has left the head of the
+launch queue. This holds whatever the other task ports do.
 
 5 L2 ports
 ==========
@@ -308,7 +320,8 @@ still to be read back has all its write responses and waits only for staging
 room, no earlier read burst waits on ``l2_arready`` and fewer than 32 read
 bursts are outstanding, its first read burst is presented on ``l2_ar`` no later
 than the cycle in which the last payload beat of the task that frees the room
-is first presented at a launch port.
+is first presented at a launch port. Outside this case the delay before a
+task's first read burst is free.
 
 6 Registers
 ===========
@@ -349,11 +362,11 @@ ends the access phase. Reads of CTRL, WATERMARK, SPILL_BASE and STATUS complete
 in their first access cycle, and STATUS then shows the core-domain flag through
 a synchronizer. Writes of CTRL, WATERMARK, SPILL_BASE and STATUS and reads of
 the counters are carried to the core domain by a request and acknowledge, and
-complete within 8 ``pclk`` cycles while the core domain runs. The
-configuration load that follows the end of either reset goes first, so such an
-access that starts while the load is still owed completes within 16 ``pclk``
-cycles. A written value is in force in the core domain when ``apb_pready``
-rises.
+complete within 8 ``pclk`` cycles of the access phase while the core domain
+runs. The configuration load that follows the end of either reset goes first,
+so such an access that starts while the load is still owed completes within
+16 ``pclk`` cycles of the access phase. A written value is in force in the
+core domain when ``apb_pready`` rises.
 
 The access ends with ``apb_pslverr`` high in the following cases. A read of
 an unmapped address returns 0, and a write to an unmapped address or to a
@@ -398,11 +411,12 @@ L2 ports     ``l2_awvalid``, ``l2_wvalid``, ``l2_arvalid``, ``l2_bready`` and
              the same ``rst_n`` and must not deliver their responses later.
              No payload of a task from before the reset is written or read
              after it.
-APB port     Reads of CTRL, WATERMARK and SPILL_BASE complete as usual. Other
-             accesses end with ``apb_pslverr`` while the ``pclk`` side sees the
-             reset. STATUS and the counters read 0 afterwards. The
-             configuration registers keep their values and are loaded into
-             the core domain again after the reset.
+APB port     Reads of CTRL, WATERMARK, SPILL_BASE and STATUS complete as
+             usual, and STATUS reads 0. Other accesses end with
+             ``apb_pslverr`` while the ``pclk`` side sees the reset. STATUS
+             and the counters read 0 afterwards. The configuration registers
+             keep their values and are loaded into the core domain again
+             after the reset.
 ``tex_out``  unaffected
 ============ ==================================================================
 
@@ -410,7 +424,10 @@ A core reset of any width, including one shorter than a ``pclk`` period, is
 followed by the configuration load. The ``pclk`` side sees the core domain's
 reset state through a two-flop synchronizer. Within 3 ``pclk`` cycles of each
 edge of the core domain's reset an access that needs the core domain can end
-either way, and at all other times the outcome is fixed as stated above.
+either way, and at all other times the outcome is fixed as stated above. The
+core domain takes its reset at a rising edge of ``clk``, so an access that
+needs the core domain is not allowed before ``clk`` has had a rising edge with
+``rst_n`` low since power-up.
 
 8.2 APB reset alone
 -------------------

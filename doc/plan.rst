@@ -228,7 +228,8 @@ Bytes  Beats  Bound, four groups  Estimate, four groups Estimate, three groups
 ====== ====== =================== ===================== =====================
 
 A task with 255 mesh groups carries 64 transfers on three cores and 63 on the
-fourth, so it takes at least 64 cycles whatever its payload.
+fourth, and the start core moves by three from task to task, so a run of such
+tasks takes at least 63.75 cycles per task whatever its payload.
 
 Spilled payloads are limited by the spill path. Spilled beats enter at one per
 cycle over all four ports, which is the rate of the W channel. A line always
@@ -309,9 +310,9 @@ counter snapshot and acknowledge into ``pclk``, and each domain's reset state
 into the other.
 
 The ``clk`` tree is built from the south pin. Registers on port paths are
-held within 30 ps of the mean clock arrival, and port budgets count from that
-mean. Clock gates (``clock_gate``) enable the chunk buffers, the credit FIFO
-entries and the bank slices, and are open when ``scan_en`` is 1.
+held within sign-off's limit of the mean clock arrival, and port budgets count
+from that mean. Clock gates (``clock_gate``) enable the chunk buffers, the
+credit FIFO entries and the bank slices, and are open when ``scan_en`` is 1.
 
 4.2 Resets
 ----------
@@ -430,7 +431,7 @@ south      AXI write       358    88.5    0.247     10.3 M5, 7.7 M7
 south      ``tex_in``,     578    88.5    0.153     6.4 M5, 4.8 M7
            clk, rst_n
 south      AXI read        324    88.5    0.273     11.4 M5, 8.5 M7
-north      APB, pclk,      82     88.5    1.08      45 M5, 34 M7
+north      APB, pclk,      83     88.5    1.07      44 M5, 33 M7
            presetn
 north      ``tex_out``     576    88.5    0.154     6.4 M5, 4.8 M7
 north      scan, test      50     88.5    1.77      74 M5, 55 M7
