@@ -46,6 +46,7 @@ module release_table
   logic [SLOTS-1:0]           draining_next;
   logic [SLOTS-1:0]           drain_select;
   logic [SLOTS-1:0]           drain_next;
+  logic [SLOTS-1:0]           has_chunks;
 
   // ==========================================================================
   // Free slot
@@ -144,22 +145,41 @@ module release_table
 
   // Chunk drain
   // A released slot with chunks drains them into the allocator's free
-  // vector, lowest slot first, and is free again once drained. The first
-  // slot released in a cycle drains in the cycle of its release. The choice
-  // is made a cycle ahead and registered, so the drain outputs start from a
-  // one-hot register.
+  // vector, one slot a cycle, and is free again once drained. Slots already
+  // waiting go first, lowest first, so that the late accept_last reaches the
+  // choice through one priority search and a multiplexer. A slot released
+  // alone drains in the cycle of its release.
+  // The choice is registered, so the drain outputs start from a one-hot
+  // register.
+  logic [SLOTS-1:0]           waiting;
+  logic [SLOTS-1:0]           arriving;
+  logic [SLOTS-1:0]           waiting_first;
+  logic [SLOTS-1:0]           arriving_first;
+
+  assign waiting  = draining & ~drain_select;
+  assign arriving = done & has_chunks;
+
   always_comb begin
-    logic found;
-    found         = 1'b0;
-    drain_next    = '0;
+    logic waiting_found;
+    logic arriving_found;
+    waiting_found  = 1'b0;
+    arriving_found = 1'b0;
+    waiting_first  = '0;
+    arriving_first = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      draining_next[k] = (draining[k] && !drain_select[k]) || (done[k] && chunk_count[k] != 3'd0);
-      if (draining_next[k] && !found) begin
-        drain_next[k] = 1'b1;
-        found         = 1'b1;
+      if (waiting[k] && !waiting_found) begin
+        waiting_first[k] = 1'b1;
+        waiting_found    = 1'b1;
+      end
+      if (arriving[k] && !arriving_found) begin
+        arriving_first[k] = 1'b1;
+        arriving_found    = 1'b1;
       end
     end
   end
+
+  assign draining_next = waiting | arriving;
+  assign drain_next    = (waiting != '0) ? waiting_first : arriving_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,7 +207,9 @@ module release_table
   // Entries
   // ==========================================================================
 
-  // Free entries are counted ahead so that dispatch starts from a register
+  // Free entries are counted ahead so that dispatch starts from a register.
+  // A slot that finishes now stays valid into the next cycle, so the count
+  // needs no term from accept_last.
   always_comb begin
     valid_next = valid;
     for (int k = 0; k < SLOTS; k++) begin
@@ -203,7 +225,7 @@ module release_table
     if (!rst_n) begin
       free_available <= 1'b1;
     end else begin
-      free_available <= !(&(valid_next | draining_next));
+      free_available <= !(&(valid_next | waiting));
     end
   end
 
@@ -226,6 +248,7 @@ module release_table
     end
 
     assign remaining_next[k] = allocate_select[k] ? allocate_receive : remaining[k] & ~finished;
+    assign has_chunks[k]     = chunk_count[k] != 3'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
