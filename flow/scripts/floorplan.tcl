@@ -35,11 +35,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The outline was sized at the first RTL freeze (commit c85a819) from that
+# netlist's 10,580.1 um2 of standard cells and 18,022.0 um2 of macros at 47%
+# utilization. Chip integration holds the block to it, so a later netlist
+# keeps the outline and only reports its own utilization.
+set frozen_area  [expr {10580.1 + 18022.0}]
 set utilization  0.47
 set aspect_ratio 1.25
 set site_width   0.054
 set row_height   0.270
-set core_area    [expr {($cell_area + $macro_area) / $utilization}]
+set core_area    [expr {$frozen_area / $utilization}]
 set core_height  [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width   [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
