@@ -179,7 +179,10 @@ record. A spilled task needs a record only. The store holds
 64 x ``BANK_GROUPS`` chunks and there are 128 records. Chunks count as in use
 from the grant of their task until its release.
 
-One reservation is granted per cycle. The ports that present an expected first
+One reservation is granted per cycle. A first beat presented in cycle p, when
+no other port waits, is granted in cycle p against the chunks and records free
+in that cycle, and is accepted at the earliest in cycle p + 3 (p + 4 for a
+one-beat or a spilled task). The ports that present an expected first
 beat are served in round-robin order. The round-robin pointer is at port 0
 after a core reset, and it does not move while first beats are held by a reset
 or by the configuration load. At the grant the task is spilled when
@@ -203,7 +206,9 @@ in force at the grant is kept with the task and used for all its lines.
 -----------
 
 A task's chunks and record are released as listed in the following table.
-A released chunk or record can be granted from the next cycle on.
+A released chunk or record can be granted from the next cycle on, so it
+serves a first beat presented in the cycle after the event in the table,
+however many tasks are released in one cycle.
 
 ======================= ==========================================================
 Task                    Released when

@@ -128,7 +128,12 @@ order behind the beats.
 A staged task streams in lockstep. Each staging beat is read once, when every
 receiving port has a free credit, and is written into the FIFO of every
 receiving port in the same cycle. A task's chunks and record are released when
-every receiving port has accepted its last transfer.
+every receiving port has accepted its last transfer. Every task finished in a
+cycle frees its record and chunk count in the next cycle, however many finish
+together, and the release table then drains their chunks into the allocator's
+free vector one task a cycle. The vector gains at least one chunk a cycle
+while the drain lasts and loses at most one to a chunk write, so every chunk
+write finds a free chunk.
 
 2.4 Spill path
 --------------
@@ -137,16 +142,20 @@ The spill path (``u_spill``) takes spilled beats at most one per cycle over
 all ports, against free entries of the write-combining buffer. Even beats go
 to one macro and odd beats to the other, so a line of two beats is read in one
 cycle. Lines are sent in the order they complete, one AW and two W beats each.
-A spilled task waits in the spill queue (16 tasks) from its grant until its
-prefetch starts.
+A spilled task is held from its grant until its prefetch starts, or until its
+release when it has no mesh groups, and at most 16 are held. Once its last AW
+has issued it waits in the spill queue for its write responses, which return
+in AW order. A task whose last response returns leaves the spill queue in the
+same cycle. A task without mesh groups is then released, and one with groups
+moves to the read-back queue, so a task waiting for staging room never holds
+back a release.
 
-The prefetch engine takes the head of the spill queue once all its write
-responses have returned, reserves staging lines for the whole payload, and
+The prefetch engine takes the head of the read-back queue, reserves staging
+lines for the whole payload, and
 issues one read per line, up to 32 outstanding on one ID. R beats are written
 into the staging macro of their parity. An R beat waits while its macro is
 being read, and after one wait the two streams alternate between the macros.
-A spilled task with no mesh groups is never read back. It is released once its
-write responses have returned.
+A spilled task with no mesh groups is never read back.
 
 2.5 APB register file
 ---------------------
