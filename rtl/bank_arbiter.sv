@@ -67,8 +67,15 @@ module bank_arbiter #(
   // Selection uses registered requests only, so the dispatch decision joins
   // the grant in the last gates before the outputs. A stream wins its group
   // when no other stream there outranks it: a first read beats a running one,
-  // and rotation from the pointer breaks ties. The head read beats running
-  // streams.
+  // and rotation from the pointer breaks ties.
+  //
+  // The head read beats every stream, so only a chunk write can hold it back.
+  // This cannot starve a waiting first read. While one waits, the store
+  // writes at most one chunk in K + 1 cycles, every resident task needs a
+  // chunk write before its head read, and the launch queue holds at most 128
+  // tasks. Head reads and writes therefore leave the group free in most
+  // cycles, and the rotation serves the waiting read after at most three
+  // others.
   for (genvar g = 0; g < BANK_GROUPS; g++) begin : g_group
     logic [1:0] pointer;
     logic [3:0] wanted;
@@ -76,7 +83,6 @@ module bank_arbiter #(
     logic [7:0] selected_row;
     logic [1:0] selected_port;
     logic       head_here;
-    logic       first_waiting;
 
     for (genvar p = 0; p < 4; p++) begin : g_stream
       logic [3:0] ahead;
@@ -108,10 +114,7 @@ module bank_arbiter #(
       end
     end
 
-    // A stream still waiting for its first read belongs to an earlier task,
-    // so it keeps the group ahead of the head read.
-    assign first_waiting    = (wanted & request_first) != 4'd0;
-    assign head_here        = head_request && (head_group == 2'(g)) && !first_waiting;
+    assign head_here        = head_request && (head_group == 2'(g));
     assign head_served[g]   = head_here && !bank_block[g];
     assign group_grant[g]   = (head_here || bank_block[g]) ? 4'd0 : selected;
     assign bank_rd_valid[g] = !bank_block[g] && (head_here || selected != 4'd0);
