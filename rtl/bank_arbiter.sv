@@ -22,6 +22,7 @@ module bank_arbiter #(
   input  logic [7:0]                   head_row,
   input  logic [3:0]                   head_target,
   output logic                         head_grant,
+  input  logic                         head_next,
 
   // bank group reads
   input  logic [BANK_GROUPS-1:0]       bank_block,
@@ -47,9 +48,12 @@ module bank_arbiter #(
     return distance_q < distance_p;
   endfunction
 
+  // A task entering the head register from its copy reads in the next
+  // cycle, like a task pushed into the launch queue, so no write slot is
+  // granted for that cycle.
   assign reads           = request_valid & request_read;
   assign read_demand     = head_request || (reads != 4'd0);
-  assign head_first_read = head_request || ((reads & request_first) != 4'd0);
+  assign head_first_read = head_request || head_next || ((reads & request_first) != 4'd0);
 
   always_comb begin
     head_port = '0;

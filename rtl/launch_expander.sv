@@ -107,6 +107,8 @@ module launch_expander
   logic                          queue_empty;
   logic [6:0]                    queue_record;
   logic                          queue_pop;
+  logic                          queue_copied;
+  logic                          copy_load;
   logic                          head_valid;
   head_task_t                    head;
   logic                          dispatch;
@@ -199,7 +201,8 @@ module launch_expander
     .second_record (lq_staged_record),
     .pop           (queue_pop),
     .empty         (queue_empty),
-    .head_record   (queue_record)
+    .head_record   (queue_record),
+    .head_copied   (queue_copied)
   );
 
   launch_head #(
@@ -213,7 +216,9 @@ module launch_expander
     .resident_bypass     (resident_bypass),
     .queue_empty         (queue_empty),
     .queue_record        (queue_record),
+    .queue_copied        (queue_copied),
     .queue_pop           (queue_pop),
+    .copy_load           (copy_load),
     .spill_request       (rec_rd_req),
     .spill_address       (rec_rd_addr),
     .spill_grant         (rec_rd_gnt),
@@ -298,6 +303,7 @@ module launch_expander
     .head_row        (head.rows[0]),
     .head_target     (head_target),
     .head_grant      (head_grant),
+    .head_next       (copy_load),
     .bank_block      (bank_block),
     .bank_rd_valid   (bank_rd_valid),
     .bank_rd_row     (bank_rd_row),

@@ -20,7 +20,9 @@ module launch_head
   // launch queue
   input  logic                    queue_empty,
   input  logic [6:0]              queue_record,
+  input  logic                    queue_copied,
   output logic                    queue_pop,
+  output logic                    copy_load,
 
   // record file read port
   input  logic                    spill_request,
@@ -40,9 +42,20 @@ module launch_head
   logic [6:0] pending_record;
   logic       head_free;
   logic       head_read;
+  logic       record_fetch;
+  logic       queue_ready;
+  logic       copy_ready;
+  logic       fetch_ready;
+  logic       bypass_ready;
   logic       load;
   logic [6:0] load_record;
   logic [RECORD_WIDTH-1:0] load_data;
+  logic [6:0] direct_record;
+  logic [RECORD_WIDTH-1:0] direct_data;
+  logic [RECORD_WIDTH-1:0] copy_data;
+  logic [3:0] copy_beats;
+  logic [7:0] copy_groups;
+  logic [31:0] copy_chunks;
   logic [1:0] deal_point;
   head_task_t load_task;
   logic [3:0] load_beats;
@@ -83,38 +96,66 @@ module launch_head
   // Record file arbitration
   // ==========================================================================
 
-  assign head_free   = !head_valid || dispatch;
-  assign head_read   = !read_pending && head_free && !queue_empty;
-  assign queue_pop   = head_read;
-  assign spill_grant = spill_request && !head_read;
+  // The queue head is read from the record file unless the head keeps a
+  // copy. Each condition is formed from registers and meets the dispatch
+  // decision in its last gate.
+  assign head_free    = !head_valid || dispatch;
+  assign queue_ready  = !read_pending && !queue_empty;
+  assign copy_ready   = queue_ready && queue_copied;
+  assign fetch_ready  = queue_ready && !queue_copied;
+  assign bypass_ready = resident_push && !read_pending && queue_empty;
+  assign head_read    = head_free && queue_ready;
+  assign copy_load    = head_free && copy_ready;
+  assign record_fetch = head_free && fetch_ready;
+  assign queue_pop    = head_read;
+  assign spill_grant  = spill_request && !record_fetch;
 
-  assign record_read         = head_read || spill_request;
-  assign record_read_address = head_read ? queue_record : spill_address;
+  assign record_read         = record_fetch || spill_request;
+  assign record_read_address = record_fetch ? queue_record : spill_address;
 
   // A resident task skips the queue when nothing is ahead of it
-  assign resident_bypass = resident_push && !read_pending && head_free && queue_empty;
+  assign resident_bypass = head_free && bypass_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= head_read;
+      read_pending <= record_fetch;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_read) begin
+    if (record_fetch) begin
       pending_record <= queue_record;
     end
   end
 
   // ==========================================================================
+  // Resident record copy
+  // ==========================================================================
+
+  // Every resident push is copied. A task queued behind others then reaches
+  // the head from the copy, a cycle before a record file read would.
+  always_ff @(posedge clk) begin
+    if (resident_push) begin
+      copy_beats  <= resident_data[REC_BEATS_LSB +: 4];
+      copy_groups <= resident_data[REC_GROUPS_LSB +: 8];
+      copy_chunks <= resident_data[REC_CHUNK0_LSB +: 32];
+    end
+  end
+
+  assign copy_data = pack_record(copy_beats, copy_groups, 1'b0, copy_chunks, '0);
+
+  // ==========================================================================
   // Dealing
   // ==========================================================================
 
-  assign load        = resident_bypass || read_pending;
-  assign load_record = read_pending ? pending_record : resident_record;
-  assign load_data   = read_pending ? record_read_data : resident_data;
+  // Record file data passes one multiplexer, so the copy adds no depth there
+  assign load          = read_pending || (head_free && (bypass_ready || copy_ready));
+  assign direct_record = queue_copied ? queue_record : resident_record;
+  assign direct_data   = queue_copied ? copy_data : resident_data;
+  assign load_record   = read_pending ? pending_record : direct_record;
+  assign load_data     = read_pending ? record_read_data : direct_data;
 
   assign load_beats  = load_data[REC_BEATS_LSB +: 4];
   assign load_groups = load_data[REC_GROUPS_LSB +: 8];

@@ -12,7 +12,8 @@ module launch_queue (
   input  logic [6:0] second_record,
   input  logic       pop,
   output logic       empty,
-  output logic [6:0] head_record
+  output logic [6:0] head_record,
+  output logic       head_copied
 );
 
   logic [127:0][6:0] entries;
@@ -21,6 +22,8 @@ module launch_queue (
   logic [6:0]        read_pointer;
   logic [7:0]        count;
   logic [1:0]        push_count;
+  logic [6:0]        copy_pointer;
+  logic              copy_valid;
 
   assign following_pointer = write_pointer + 7'd1;
   assign push_count        = {1'b0, first_push} + {1'b0, second_push};
@@ -64,12 +67,35 @@ module launch_queue (
   assign empty       = (count == 8'd0);
   assign head_record = entries[read_pointer];
 
+  // Copied entry
+  // The head keeps a copy of the record of the latest resident task written
+  // here. The entry is marked by its pointer, so the compare uses registers
+  // only.
+  always_ff @(posedge clk) begin
+    if (first_push) begin
+      copy_pointer <= write_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid <= 1'b0;
+    end else if (first_push && !first_bypass) begin
+      copy_valid <= 1'b1;
+    end else if (pop && head_copied) begin
+      copy_valid <= 1'b0;
+    end
+  end
+
+  assign head_copied = copy_valid && (read_pointer == copy_pointer);
+
   // One entry per record, so the queue never holds more than 128
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (count + {6'd0, push_count} - {7'd0, pop || first_bypass} <= 8'd128);
       assert (!(pop && empty));
       assert (!(first_bypass && !(first_push && empty && !pop)));
+      assert (!(copy_valid && empty));
     end
   end
 
