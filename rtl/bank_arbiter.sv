@@ -22,6 +22,7 @@ module bank_arbiter #(
   input  logic [7:0]                   head_row,
   input  logic [3:0]                   head_target,
   output logic                         head_grant,
+  input  logic                         head_next,
 
   // bank group reads
   input  logic [BANK_GROUPS-1:0]       bank_block,
@@ -47,9 +48,12 @@ module bank_arbiter #(
     return distance_q < distance_p;
   endfunction
 
+  // A task entering the head register from its copy reads in the next
+  // cycle, like a task pushed into the launch queue, so no write slot is
+  // granted for that cycle.
   assign reads           = request_valid & request_read;
   assign read_demand     = head_request || (reads != 4'd0);
-  assign head_first_read = head_request || ((reads & request_first) != 4'd0);
+  assign head_first_read = head_request || head_next || ((reads & request_first) != 4'd0);
 
   always_comb begin
     head_port = '0;
@@ -67,8 +71,15 @@ module bank_arbiter #(
   // Selection uses registered requests only, so the dispatch decision joins
   // the grant in the last gates before the outputs. A stream wins its group
   // when no other stream there outranks it: a first read beats a running one,
-  // and rotation from the pointer breaks ties. The head read beats running
-  // streams.
+  // and rotation from the pointer breaks ties.
+  //
+  // The head read beats every stream, so only a chunk write can hold it back.
+  // This cannot starve a waiting first read. While one waits, the store
+  // writes at most one chunk in K + 1 cycles, every resident task needs a
+  // chunk write before its head read, and the launch queue holds at most 128
+  // tasks. Head reads and writes therefore leave the group free in most
+  // cycles, and the rotation serves the waiting read after at most three
+  // others.
   for (genvar g = 0; g < BANK_GROUPS; g++) begin : g_group
     logic [1:0] pointer;
     logic [3:0] wanted;
@@ -76,7 +87,6 @@ module bank_arbiter #(
     logic [7:0] selected_row;
     logic [1:0] selected_port;
     logic       head_here;
-    logic       first_waiting;
 
     for (genvar p = 0; p < 4; p++) begin : g_stream
       logic [3:0] ahead;
@@ -108,10 +118,7 @@ module bank_arbiter #(
       end
     end
 
-    // A stream still waiting for its first read belongs to an earlier task,
-    // so it keeps the group ahead of the head read.
-    assign first_waiting    = (wanted & request_first) != 4'd0;
-    assign head_here        = head_request && (head_group == 2'(g)) && !first_waiting;
+    assign head_here        = head_request && (head_group == 2'(g));
     assign head_served[g]   = head_here && !bank_block[g];
     assign group_grant[g]   = (head_here || bank_block[g]) ? 4'd0 : selected;
     assign bank_rd_valid[g] = !bank_block[g] && (head_here || selected != 4'd0);
