@@ -275,8 +275,9 @@ transfers than that core can take stops every later staged task.
 
 The first transfer of a resident task leaves at most 8 cycles after the
 acceptance of its last beat, when its receiving cores are ready and are not
-streaming an earlier task, and every earlier task has left the head of the
-launch queue. This holds whatever the other task ports do.
+streaming an earlier task, and no earlier task waits at the head of the
+launch queue for a core, for an earlier staged task or for a free release
+entry. This holds whatever the other task ports do.
 
 5 L2 ports
 ==========
@@ -500,10 +501,12 @@ a chunk write and launch reads in   The write takes the bank groups it writes,
 one cycle                           and reads of those groups wait one cycle.
                                     Other groups serve reads. No read returns
                                     data written in the same cycle.
-two streams need one bank group     One is served, a task's first read first,
-                                    otherwise in rotating order. The order
-                                    between cores is free, and each core's
-                                    stream keeps its own order.
+two streams need one bank group     One is served. The first read of the task
+                                    leaving the launch queue's head goes first,
+                                    then the first reads of earlier tasks, then
+                                    the other reads, each in rotating order.
+                                    The order between cores is free, and each
+                                    core's stream keeps its own order.
 a staging read and an R beat on one The staging read goes first and the R beat
 staging macro                       waits with ``l2_rready`` low.
 a resident and a staged task enter  The resident task is launched first.

@@ -118,8 +118,9 @@ and appends one stream to each receiving core's stream queue. Each core's
 stream then runs on its own.
 
 In each cycle every stream that holds a free credit asks for the bank group of
-its next beat. A rotating-priority arbiter per group grants one stream, and a
-task's first read outranks the other streams at its group. The grant is
+its next beat. A rotating-priority arbiter per group grants one stream. The
+first read of the task leaving the head goes ahead of every stream at its
+group, and a task's first read outranks the other streams. The grant is
 registered beside the bank group as its address. Read data is registered beside
 the group and carried by the read crossbar to the launch port's credit FIFO.
 Transfers without a payload beat need no bank read and enter the FIFO in stream
@@ -271,8 +272,12 @@ Cycle  Step
 ====== =================================================================
 
 The expander takes a task entered in cycle 1 from the bypass of the record
-write, not from the record SRAM. The two spare cycles cover a first read that loses
-its group to the first read of an earlier task. With three
+write, or, when tasks are ahead of it in the queue, from its copy of the
+latest resident record, never from the record SRAM. The head's first read
+goes ahead of every stream at its group and only a chunk write can hold it,
+and none is granted for the cycle of that read. The two spare cycles cover a
+task that reaches the head behind one that is leaving it, such as a staged
+task that has just entered the queue. With three
 groups a full last chunk writes its beat 3 in cycle 2, in the group of beat 0,
 so the first read issues in cycle 3 and valid rises in cycle 7.
 
