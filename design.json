@@ -82,7 +82,7 @@
       "+test=spill_toggle",
       "+test=model_cases",
       "+test=fairness",
-      "+test=short_reset"
+      "+test=release_latency"
     ]
   },
   "spec": "doc/plan.rst",

@@ -33,7 +33,7 @@ runs=(
   "+test=spill_toggle"
   "+test=model_cases"
   "+test=fairness"
-  "+test=short_reset"
+  "+test=release_latency"
 )
 if [[ $# -gt 0 ]]; then
   runs=("$@")
@@ -68,7 +68,7 @@ for args in "${runs[@]}"; do
     first=$(grep -m 1 'ERROR\|%Error\|%Fatal\|BENCH FAIL' "$log" || echo "no verdict: $last")
     printf '%-28s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$first"
   fi
-  grep '^FIGURE ' "$log" | sed 's/^/    /' || true
+  grep '^FIGURE \|^PASS \|^FAIL ' "$log" | sed 's/^/    /' || true
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'total %d runs, %d failed, %.2f s\n' "${#runs[@]}" "$failed" "$total"

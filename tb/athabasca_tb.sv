@@ -319,6 +319,21 @@ module athabasca_tb;
   );
 
   // ==========================================================================
+  // Port values of the running cycle
+  // ==========================================================================
+
+  // Directed cases act one cycle ahead of a handshake, so they read the
+  // values of the running cycle after the outputs have settled
+  always @(negedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      task_valid_now[p] = task_valid[p];
+      task_ready_now[p] = task_ready[p];
+    end
+    b_accept_now = l2_bvalid && l2_bready;
+    r_accept_now = l2_rvalid && l2_rready;
+  end
+
+  // ==========================================================================
   // Pass-through bus
   // ==========================================================================
 

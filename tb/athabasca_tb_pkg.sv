@@ -12,6 +12,7 @@ package athabasca_tb_pkg;
 
   localparam int PORTS            = 4;
   localparam int CORES            = 4;
+  localparam int CHUNKS           = 256;
   localparam int RECORDS          = 128;
   localparam int SPILLED_HELD_MAX = 16;
   localparam int STAGING_LINES    = 64;
@@ -20,7 +21,6 @@ package athabasca_tb_pkg;
 
   // Margins for events whose exact cycle the ports do not show
   localparam int STAGED_ENTRY_SLACK = 6;
-  localparam int RELEASE_SLACK      = 16;
   localparam int COUNTER_SLACK      = 4;
 
   // Configuration fields
@@ -71,6 +71,12 @@ package athabasca_tb_pkg;
   bit     seen_awvalid;
   bit     seen_wvalid;
   bit     seen_arvalid;
+
+  // Handshakes due at the end of the running cycle, sampled mid-cycle
+  bit     task_valid_now [PORTS];
+  bit     task_ready_now [PORTS];
+  bit     b_accept_now;
+  bit     r_accept_now;
 
   // APB requester pins and samples
   logic        apb_sel;

@@ -1,5 +1,5 @@
 // ============================================================================
-// epoch_checker.svh : launch order, spill decisions and delivery checks
+// epoch_checker.svh : launch order, spill decisions, records and delivery
 // ============================================================================
 
 class epoch_checker;
@@ -7,6 +7,8 @@ class epoch_checker;
   static int resident_order [$];
   static int staged_order [$];
   static int launch_order [$];
+  static int judged_epoch = -1;
+  static int judged_tasks;
 
   // Tasks of a finished epoch are all classified; a cut epoch leaves some
   // spilled tasks whose lines never appeared, and those are left out.
@@ -16,6 +18,33 @@ class epoch_checker;
     if (tasks[serial].start_core >= 0)
       return 1;
     return 0;
+  endfunction
+
+  // Cycle of the event that releases a task's chunks and record, or the
+  // running cycle while the task still holds them
+  static function automatic longint release_cycle(int serial);
+    longint done;
+    if (!tasks[serial].complete)
+      return cycle;
+    if (tasks[serial].groups == 0) begin
+      if (!tasks[serial].spilled)
+        return tasks[serial].t_complete;
+      if (tasks[serial].responses < lines_of(tasks[serial].beats))
+        return cycle;
+      return tasks[serial].t_last_response;
+    end
+    if (tasks[serial].start_core < 0)
+      return cycle;
+    done = tasks[serial].t_complete;
+    for (int c = 0; c < CORES; c++) begin
+      if (transfers_for_core(serial, c) == 0)
+        continue;
+      if (!tasks[serial].done[c])
+        return cycle;
+      if (tasks[serial].t_done[c] > done)
+        done = tasks[serial].t_done[c];
+    end
+    return done;
   endfunction
 
   static function automatic void sort_by_completion(ref int list [$]);
@@ -86,23 +115,12 @@ class epoch_checker;
         x_resident_known = classified(x, finished) && !tasks[x].spilled;
         if (tasks[x].spilled)
           continue;
-        x_end = -1;
-        if (!tasks[x].complete)
-          x_end = cycle;
-        else if (tasks[x].groups == 0)
-          x_end = tasks[x].t_complete;
-        else begin
-          x_end = tasks[x].t_complete;
-          for (int c = 0; c < CORES; c++) begin
-            if (tasks[x].start_core < 0)
-              x_end = cycle;
-            else if (transfers_for_core(x, c) > 0)
-              x_end = tasks[x].done[c] ? ((tasks[x].t_done[c] > x_end) ? tasks[x].t_done[c] : x_end) : cycle;
-          end
-        end
+        x_end = release_cycle(x);
         if (x_resident_known && tasks[x].t_grant <= first && x_end >= last)
           in_use_low += chunks_needed(tasks[x].beats);
-        if (tasks[x].t_present < last && x_end + RELEASE_SLACK >= first)
+
+        // Released chunks are free from the cycle after the release
+        if (tasks[x].t_present < last && x_end >= first)
           in_use_high += chunks_needed(tasks[x].beats);
       end
       enable_low  = config_low(FIELD_ENABLE, first - 1, last);
@@ -277,14 +295,90 @@ class epoch_checker;
     end
   endfunction
 
+  // The record of every grant is the lowest free one. A record is surely free
+  // over a grant's window when every task that showed it was released before
+  // the window, and only a resident task without groups can hold a record
+  // that the ports never show.
+  static function automatic void check_record_order();
+    int shown [RECORDS][$];
+    int hidden [$];
+    foreach (epoch_serials[i]) begin
+      int x;
+      x = epoch_serials[i];
+      if (tasks[x].record >= 0)
+        shown[tasks[x].record].push_back(x);
+      else
+        hidden.push_back(x);
+    end
+    foreach (epoch_serials[i]) begin
+      int     y;
+      longint first;
+      longint last;
+      int     free_count;
+      int     lowest_free;
+      longint freed;
+      int     unseen;
+      y = epoch_serials[i];
+      if (tasks[y].record < 0 || tasks[y].t_present < 0)
+        continue;
+      first = tasks[y].t_present;
+      last = tasks[y].t_grant;
+      free_count = 0;
+      lowest_free = -1;
+      freed = -1;
+      for (int r = 0; r < tasks[y].record; r++) begin
+        bit     held;
+        longint released;
+        held = 0;
+        released = -1;
+        foreach (shown[r][k]) begin
+          int x;
+          x = shown[r][k];
+          if (x == y || tasks[x].t_present >= last)
+            continue;
+          if (release_cycle(x) >= first)
+            held = 1;
+          else if (release_cycle(x) > released)
+            released = release_cycle(x);
+        end
+        if (held)
+          continue;
+        free_count++;
+        if (lowest_free < 0) begin
+          lowest_free = r;
+          freed = released;
+        end
+      end
+      if (free_count == 0)
+        continue;
+      unseen = 0;
+      foreach (hidden[k]) begin
+        int x;
+        x = hidden[k];
+        if (x != y && tasks[x].t_present < last && release_cycle(x) >= first)
+          unseen++;
+      end
+      if (free_count > unseen)
+        fail($sformatf("task %0d (port %0d) presented in cycle %0d and accepted in cycle %0d got record %0d, while %0d lower records were free, record %0d from cycle %0d",
+                       y, tasks[y].port, first, last, tasks[y].record, free_count, lowest_free, freed + 1));
+    end
+  endfunction
+
+  // A finished epoch is judged once, and not again at the reset that ends it
   static function automatic void check_epoch(bit finished);
     if (model_mode)
+      return;
+    if (!finished && judged_epoch == epoch && judged_tasks == epoch_serials.size())
       return;
     check_spill_decisions(finished);
     check_beat_timing(finished);
     check_launch_order(finished);
-    if (finished)
+    if (finished) begin
       check_complete();
+      check_record_order();
+      judged_epoch = epoch;
+      judged_tasks = epoch_serials.size();
+    end
   endfunction
 
 endclass

@@ -1080,6 +1080,426 @@ class test_library extends register_agent;
   endtask
 
   // ==========================================================================
+  // Release timing and launch latency
+  // ==========================================================================
+
+  static function automatic void verdict(string name, bit pass, string figures);
+    if (pass) begin
+      $display("PASS %s: %s", name, figures);
+    end else begin
+      $display("FAIL %s: %s", name, figures);
+      fail($sformatf("%s: %s", name, figures));
+    end
+  endfunction
+
+  // Returns in the second half of a cycle, with cycle holding its number,
+  // so that a handshake at its end can be foreseen and acted on
+  static task automatic mid_cycle();
+    @(clock_tick);
+    #(0.6 * period_ns);
+  endtask
+
+  static task automatic until_cycle(longint target);
+    while (cycle < target)
+      mid_cycle();
+  endtask
+
+  // First beat presented in cycle when, on an idle port
+  static task automatic present_at(int port, int beats, int groups, longint when, output int serial);
+    until_cycle(when - 1);
+    if (cycle != when - 1 || port_current[port] != 0 || port_queue[port].size() != 0)
+      fail($sformatf("port %0d cannot present a first beat in cycle %0d (cycle %0d, port busy %0b)",
+                     port, when, cycle, port_current[port] != 0));
+    serial = new_task(port, beats, groups, 0);
+  endtask
+
+  // launchN_ready high from cycle when on, for the cores in the mask
+  static task automatic ready_from(bit [CORES-1:0] cores, longint when);
+    until_cycle(when - 1);
+    for (int c = 0; c < CORES; c++)
+      if (cores[c])
+        ready_mode[c] = READY_ALWAYS;
+  endtask
+
+  // Returns in the cycle at whose end the last beat of the task is accepted
+  static task automatic until_last_beat(int serial, longint limit);
+    int port;
+    int last;
+    port = tasks[serial].port;
+    last = tasks[serial].beats;
+    while (cycle < limit && !(port_current[port] == serial && (last == 0 || tasks[serial].t_beat_accept[last - 1] >= 0)
+                              && tasks[serial].t_beat_accept[last] < 0 && task_valid_now[port] && task_ready_now[port]))
+      mid_cycle();
+  endtask
+
+  static task automatic wait_accepted(int serial, longint limit);
+    while (!tasks[serial].accepted && cycle < limit)
+      @(clock_tick);
+  endtask
+
+  // Resident one-group tasks holding the given number of chunks
+  static task automatic fill_store(int chunks);
+    int ports [3] = '{0, 1, 3};
+    int index;
+    index = 0;
+    while (chunks > 0) begin
+      int size;
+      size = (chunks >= 4) ? 4 : chunks;
+      void'(new_task(ports[index % 3], 4 * size - 1, 1, 0));
+      chunks -= size;
+      index++;
+    end
+    wait_ports_idle(4000);
+    wait_cycles(20);
+  endtask
+
+  static function automatic int held_chunks();
+    int total;
+    total = 0;
+    foreach (epoch_serials[i])
+      if (!tasks[epoch_serials[i]].spilled && epoch_checker::release_cycle(epoch_serials[i]) >= cycle)
+        total += chunks_needed(tasks[epoch_serials[i]].beats);
+    return total;
+  endfunction
+
+  static function automatic int held_records();
+    int total;
+    total = 0;
+    foreach (epoch_serials[i])
+      if (epoch_checker::release_cycle(epoch_serials[i]) >= cycle)
+        total++;
+    return total;
+  endfunction
+
+  // Core reset between cases, then the configuration load
+  static task automatic next_case();
+    @(clock_tick);
+    core_reset(0.3 * period_ns, 3.0 * period_ns);
+    wait_cycles(120);
+    set_ready(READY_ALWAYS);
+    b_delay_low = 1;
+    b_delay_high = 4;
+    r_delay_low = 2;
+    r_delay_high = 8;
+  endtask
+
+  // Launched tasks released together with every chunk in use. One-beat,
+  // one-group tasks head the streams of cores 0 up to count - 1 behind held
+  // launch ports, and their ports take one transfer each in cycle L. The
+  // probe's first beat is presented in cycle L + 1, or waits from before L.
+  static task automatic launch_release(string name, int count, int probe_beats, bit waiting, bit spill);
+    int     heads [$];
+    int     probe;
+    longint released;
+    longint expected;
+    bit     setup;
+    string  how;
+    string  figures;
+
+    reg_write(REG_WATERMARK, CHUNKS);
+    reg_write(REG_CTRL, {31'h0, spill});
+    set_ready(READY_NEVER);
+    for (int i = 0; i < count; i++)
+      heads.push_back(new_task(0, 0, 1, 0));
+    wait_ports_idle(2000);
+    fill_store(CHUNKS - count);
+    setup = held_chunks() == CHUNKS;
+
+    if (waiting) begin
+      probe = new_task(2, probe_beats - 1, 1, 0);
+      wait_cycles(30);
+      setup &= tasks[probe].t_present >= 0 && !tasks[probe].accepted;
+    end
+    mid_cycle();
+    released = cycle + 2;
+    ready_from((1 << count) - 1, released);
+    if (!waiting)
+      present_at(2, probe_beats - 1, 1, released + 1, probe);
+    wait_accepted(probe, released + 60);
+
+    foreach (heads[i])
+      setup &= tasks[heads[i]].t_done[i] == released;
+    if (!waiting)
+      setup &= tasks[probe].t_present == released + 1;
+    expected = released + ((probe_beats == 1) ? 5 : 4);
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+
+    how = waiting ? "waiting since" : "presented in";
+    if (spill)
+      how = tasks[probe].spilled ? {"spilled, ", how} : {"resident, ", how};
+    if (!tasks[probe].accepted)
+      figures = $sformatf("%0d tasks released in cycle L = %0d, probe of %0d beats not accepted by L + 60",
+                          count, released, probe_beats);
+    else
+      figures = $sformatf("%0d tasks released in cycle L = %0d, probe of %0d beats (%s cycle %0d) accepted in L + %0d (expected L + %0d)",
+                          count, released, probe_beats, how, tasks[probe].t_present,
+                          tasks[probe].t_grant - released, expected - released);
+    if (!setup)
+      figures = {"setup not reached: ", figures};
+    verdict(name, setup && tasks[probe].accepted && tasks[probe].t_grant == expected && !tasks[probe].spilled, figures);
+  endtask
+
+  // Resident task without groups released by its last beat, in cycle A,
+  // with every chunk in use
+  static task automatic release_resident_no_groups();
+    int     quiet;
+    int     probe;
+    longint released;
+    longint limit;
+    bit     setup;
+    string  figures;
+
+    reg_write(REG_CTRL, 32'h0);
+    set_ready(READY_NEVER);
+    fill_store(CHUNKS - 1);
+    quiet = new_task(2, 3, 0, 0);
+    until_last_beat(quiet, cycle + 400);
+    released = cycle;
+    setup = held_chunks() == CHUNKS;
+    probe = new_task(1, 3, 1, 0);
+    wait_accepted(probe, released + 60);
+
+    setup &= tasks[quiet].t_complete == released && tasks[probe].t_present == released + 1;
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+
+    if (!tasks[probe].accepted)
+      figures = $sformatf("last beat accepted in cycle A = %0d, probe not accepted by A + 60", released);
+    else
+      figures = $sformatf("last beat accepted in cycle A = %0d, probe presented in cycle %0d, accepted in A + %0d (expected A + 4)",
+                          released, tasks[probe].t_present, tasks[probe].t_grant - released);
+    if (!setup)
+      figures = {"setup not reached: ", figures};
+    verdict("release_resident_no_groups", setup && tasks[probe].accepted && tasks[probe].t_grant == released + 4, figures);
+  endtask
+
+  // Spilled six-beat task without groups, released by its last write
+  // response in cycle B. With the record file full the probe waits for its
+  // record; otherwise it must get the lowest record, the one released.
+  static task automatic release_spilled_no_groups(string name, bit records_full);
+    int     quiet;
+    int     probe;
+    longint released;
+    longint limit;
+    longint expected;
+    int     record;
+    bit     setup;
+    string  figures;
+
+    b_delay_low = 20;
+    b_delay_high = 20;
+    if (records_full) begin
+      reg_write(REG_WATERMARK, RECORDS);
+      reg_write(REG_CTRL, 32'h1);
+      set_ready(READY_NEVER);
+      for (int i = 0; i < RECORDS - 1; i++)
+        void'(new_task(i % PORTS, 0, 1, 0));
+      wait_ports_idle(2000);
+    end else begin
+      reg_write(REG_WATERMARK, 1);
+      reg_write(REG_CTRL, 32'h1);
+      set_ready(READY_ALWAYS);
+    end
+    quiet = new_task(0, 5, 0, 0);
+    wait_ports_idle(2000);
+    limit = cycle + 400;
+    while (cycle < limit && !(tasks[quiet].lines_written == lines_of(tasks[quiet].beats)
+                              && tasks[quiet].responses == lines_of(tasks[quiet].beats) - 1 && b_accept_now))
+      mid_cycle();
+    released = cycle;
+    setup = tasks[quiet].spilled && held_records() == (records_full ? RECORDS : 1);
+    record = tasks[quiet].record;
+    probe = new_task(1, 1, 1, 0);
+    wait_accepted(probe, released + 60);
+
+    setup &= tasks[quiet].t_last_response == released && tasks[probe].t_present == released + 1;
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+
+    expected = released + 4;
+    if (!tasks[probe].accepted)
+      figures = $sformatf("last write response in cycle B = %0d, probe not accepted by B + 60", released);
+    else
+      figures = $sformatf("record %0d released by the last write response in cycle B = %0d, probe presented in cycle %0d, accepted in B + %0d with record %0d (expected B + 4, record %0d)",
+                          record, released, tasks[probe].t_present, tasks[probe].t_grant - released, tasks[probe].record, record);
+    if (!setup)
+      figures = {"setup not reached: ", figures};
+    verdict(name, setup && tasks[probe].accepted && tasks[probe].t_grant == expected && tasks[probe].record == record, figures);
+  endtask
+
+  // Spilled task without groups behind a spilled task waiting for staging
+  // room, with every record in use and a resident task waiting for one
+  static task automatic release_behind_staging_wait();
+    int     staged [$];
+    int     blocked;
+    int     quiet;
+    int     waiting;
+    longint released;
+    longint limit;
+    bit     setup;
+    string  figures;
+
+    // Staging buffer full behind held launch ports
+    set_ready(READY_NEVER);
+    reg_write(REG_WATERMARK, 0);
+    reg_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < STAGING_LINES / 8; i++)
+      staged.push_back(new_task(0, 15, 1, 0));
+    wait_ports_idle(4000);
+    limit = cycle + 3000;
+    while (cycle < limit && tasks[staged[$]].t_read_done < 0)
+      @(clock_tick);
+    setup = tasks[staged[$]].t_read_done >= 0;
+
+    // 126 records in use
+    reg_write(REG_CTRL, 32'h0);
+    for (int i = 0; i < RECORDS - 2 - staged.size(); i++)
+      void'(new_task(i % PORTS, 0, 1, 0));
+    wait_ports_idle(4000);
+
+    // Two spilled tasks with slow write responses, the second without groups
+    b_delay_low = 300;
+    b_delay_high = 300;
+    reg_write(REG_CTRL, 32'h1);
+    blocked = new_task(1, 0, 1, 0);
+    quiet = new_task(1, 1, 0, 0);
+    wait_ports_idle(2000);
+    reg_write(REG_CTRL, 32'h0);
+    waiting = new_task(2, 1, 1, 0);
+
+    limit = cycle + 1000;
+    while (cycle < limit && tasks[quiet].responses < lines_of(tasks[quiet].beats))
+      @(clock_tick);
+    released = tasks[quiet].t_last_response;
+    setup &= released >= 0 && tasks[blocked].spilled && tasks[quiet].spilled && tasks[blocked].t_first_read < 0
+             && tasks[waiting].t_present >= 0 && tasks[waiting].t_present < released && !tasks[waiting].accepted
+             && held_records() == RECORDS;
+    wait_accepted(waiting, released + 60);
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+
+    if (!tasks[waiting].accepted)
+      figures = $sformatf("record %0d released by the last write response in cycle B' = %0d, waiting task never accepted",
+                          tasks[quiet].record, released);
+    else if (tasks[waiting].t_grant > released + 60)
+      figures = $sformatf("record %0d released by the last write response in cycle B' = %0d, waiting task accepted in B' + %0d with record %0d (expected B' + 4), after the read back of record %0d began in B' + %0d",
+                          tasks[quiet].record, released, tasks[waiting].t_grant - released, tasks[waiting].record,
+                          tasks[blocked].record, tasks[blocked].t_first_read - released);
+    else
+      figures = $sformatf("record %0d released by the last write response in cycle B' = %0d, waiting task accepted in B' + %0d with record %0d (expected B' + 4, record %0d)",
+                          tasks[quiet].record, released, tasks[waiting].t_grant - released, tasks[waiting].record, tasks[quiet].record);
+    if (!setup)
+      figures = {"setup not reached: ", figures};
+    verdict("release_behind_staging_wait", setup && tasks[waiting].accepted && tasks[waiting].t_grant == released + 4
+            && tasks[waiting].record == tasks[quiet].record, figures);
+  endtask
+
+  // Resident one-beat task on core 2 whose last beat is accepted two cycles
+  // after the last R beat of a staged task dealt to cores 0 and 1
+  static task automatic latency_behind_staged();
+    int     staged;
+    int     resident;
+    longint first_beat;
+    longint limit;
+    int     latency;
+    bit     setup;
+    string  figures;
+
+    reg_write(REG_WATERMARK, 1);
+    reg_write(REG_CTRL, 32'h1);
+    r_delay_low = 20;
+    r_delay_high = 20;
+    staged = new_task(0, 15, 2, 0);
+    limit = cycle + 600;
+    while (cycle < limit && !r_accept_now)
+      mid_cycle();
+    first_beat = cycle;
+
+    // Sixteen R beats back to back, the last in cycle first_beat + 15
+    present_at(1, 0, 1, first_beat + 13, resident);
+    limit = cycle + 200;
+    while (cycle < limit && !tasks[resident].started[2])
+      @(clock_tick);
+    set_ready(READY_ALWAYS);
+    finish_epoch();
+
+    setup = tasks[staged].spilled && tasks[staged].t_read_done >= 0 && !tasks[resident].spilled
+            && tasks[resident].t_complete == tasks[staged].t_read_done + 2 && tasks[resident].start_core == 2;
+    latency = int'(tasks[resident].t_start[2] - tasks[resident].t_complete);
+    figures = $sformatf("last R beat in cycle R = %0d, last beat in R + %0d, first transfer on launch2 in R + %0d, latency %0d cycles (at most 8)",
+                        tasks[staged].t_read_done, tasks[resident].t_complete - tasks[staged].t_read_done,
+                        tasks[resident].t_start[2] - tasks[staged].t_read_done, latency);
+    if (!setup)
+      figures = {"setup not reached: ", figures};
+    verdict("latency_behind_staged", setup && tasks[resident].started[2] && latency <= 8, figures);
+  endtask
+
+  // One-beat task dealt to idle core 0 while the waiting first reads of an
+  // earlier four-core task come up at bank group 0. N is presented 12 cycles
+  // after M, which puts its first read among them.
+  static task automatic latency_behind_waiting_streams();
+    int     opener;
+    int     long_task;
+    int     wide;
+    int     single;
+    longint presented;
+    longint finished;
+    longint limit;
+    int     latency;
+    bit     setup;
+    string  figures;
+
+    reg_write(REG_CTRL, 32'h0);
+    opener = new_task(3, 0, 1, 0);
+    drain(2000);
+    long_task = new_task(0, 15, 3, 0);
+    until_last_beat(long_task, cycle + 400);
+    presented = cycle + 1;
+    present_at(1, 2, 4, presented, wide);
+    present_at(2, 0, 1, presented + 12, single);
+    limit = cycle + 200;
+    while (cycle < limit && !tasks[single].started[0])
+      @(clock_tick);
+    finish_epoch();
+
+    finished = tasks[single].t_complete;
+    setup = tasks[opener].start_core == 0 && tasks[long_task].start_core == 1 && tasks[wide].start_core == 0
+            && tasks[single].start_core == 0 && tasks[wide].done[0] && tasks[wide].t_done[0] <= finished;
+    for (int c = 1; c < CORES; c++)
+      setup &= tasks[wide].t_start[c] > finished;
+    latency = int'(tasks[single].t_start[0] - finished);
+    figures = $sformatf("last beat in cycle A = %0d, first transfer on launch0 in A + %0d (at most A + 8); streams of the earlier task end on cores 1 to 3 in A + %0d, %0d, %0d",
+                        finished, latency, tasks[long_task].t_done[1] - finished, tasks[long_task].t_done[2] - finished,
+                        tasks[long_task].t_done[3] - finished);
+    if (!setup)
+      figures = {"setup not reached: ", figures};
+    verdict("latency_behind_waiting_streams", setup && tasks[single].started[0] && latency <= 8, figures);
+  endtask
+
+  static task automatic test_release_latency();
+    launch_release("release_one_launch", 1, 4, 0, 0);
+    next_case();
+    launch_release("release_two_launches", 2, 8, 1, 0);
+    next_case();
+    launch_release("release_four_launches", 4, 16, 0, 0);
+    next_case();
+    launch_release("release_four_launches_spill", 4, 16, 0, 1);
+    next_case();
+    release_resident_no_groups();
+    next_case();
+    release_spilled_no_groups("release_spilled_no_groups", 1);
+    next_case();
+    release_spilled_no_groups("release_spilled_record_order", 0);
+    next_case();
+    release_behind_staging_wait();
+    next_case();
+    latency_behind_staged();
+    next_case();
+    latency_behind_waiting_streams();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1136,19 +1556,22 @@ class test_library extends register_agent;
     check_register_errors();
     check_shadows();
     case (name)
-      "workload":      test_workload();
-      "random_spill":  test_random_spill();
-      "backpressure":  test_backpressure();
-      "reset_core":    test_reset_core();
-      "reset_apb":     test_reset_apb();
-      "axi_errors":    test_axi_errors();
-      "edge_sizes":    test_edge_sizes();
-      "full_store":    test_full_store();
-      "spill_toggle":  test_spill_toggle();
-      "model_cases":   test_model_cases();
-      "fairness":      test_fairness();
-      "short_reset":   test_short_reset();
-      default:         fail($sformatf("unknown test %s", name));
+      "workload":        test_workload();
+      "random_spill":    test_random_spill();
+      "backpressure":    test_backpressure();
+      "reset_apb":       test_reset_apb();
+      "axi_errors":      test_axi_errors();
+      "edge_sizes":      test_edge_sizes();
+      "full_store":      test_full_store();
+      "spill_toggle":    test_spill_toggle();
+      "model_cases":     test_model_cases();
+      "fairness":        test_fairness();
+      "release_latency": test_release_latency();
+      "reset_core": begin
+        test_reset_core();
+        test_short_reset();
+      end
+      default:           fail($sformatf("unknown test %s", name));
     endcase
 
     note($sformatf("%0d tasks sent, %0d spill decisions bound by the watermark rule, %0d AXI error responses, %0d core resets",
