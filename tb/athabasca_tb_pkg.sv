@@ -249,6 +249,7 @@ package athabasca_tb_pkg;
     int     position [CORES];
     longint t_start  [CORES];
     longint t_done   [CORES];
+    int     taken    [CORES];
   } task_info_t;
 
   task_info_t tasks [int];
@@ -331,6 +332,7 @@ package athabasca_tb_pkg;
       info.position[c] = -1;
       info.t_start[c]  = -1;
       info.t_done[c]   = -1;
+      info.taken[c]    = 0;
     end
     tasks[serial] = info;
     port_queue[port].push_back(serial);

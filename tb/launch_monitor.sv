@@ -190,8 +190,10 @@ module launch_monitor
       open_stream();
       open = 1;
     end
-    if (!broken)
+    if (!broken) begin
       check_transfer();
+      tasks[serial].taken[CORE]++;
+    end
     index++;
     if (last) begin
       if (!broken) begin

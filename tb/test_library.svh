@@ -399,6 +399,10 @@ class test_library extends register_agent;
     // since a read back needs write responses that a held AW would stop
     ar_hold = 1;
     waited = 0;
+
+    // l2_arready is registered, so an AR offered in the next two cycles can
+    // still be taken and would leave no read waiting
+    wait_cycles(2);
     while (!seen_arvalid && waited < 8000) begin
       @(clock_tick);
       waited++;
@@ -1435,17 +1439,22 @@ class test_library extends register_agent;
     verdict("latency_behind_staged", setup && tasks[resident].started[2] && latency <= 8, figures);
   endtask
 
-  // One-beat task dealt to idle core 0 while the waiting first reads of an
-  // earlier four-core task come up at bank group 0. N is presented 12 cycles
-  // after M, which puts its first read among them.
+  // One-beat task N dealt to idle core 0 while the waiting first reads of an
+  // earlier four-core task M come up at bank group 0 together. Launch ports 1
+  // to 3 are held with the last five transfers of L in their FIFOs, so M's
+  // first reads there wait for credits, and are raised together in the cycle
+  // after N's last beat, which brings M's first reads to group 0 one per
+  // cycle from the cycle of N's own.
   static task automatic latency_behind_waiting_streams();
     int     opener;
     int     long_task;
     int     wide;
     int     single;
     longint presented;
+    longint raised;
     longint finished;
     longint limit;
+    bit     held [CORES];
     int     latency;
     bit     setup;
     string  figures;
@@ -1455,9 +1464,29 @@ class test_library extends register_agent;
     drain(2000);
     long_task = new_task(0, 15, 3, 0);
     until_last_beat(long_task, cycle + 400);
+    present_at(1, 2, 4, cycle + 1, wide);
+
+    // Cores 1 to 3 stop after 11 transfers of L
+    for (int c = 0; c < CORES; c++)
+      held[c] = (c == 0);
+    limit = cycle + 400;
+    while (cycle < limit && !(held[1] && held[2] && held[3])) begin
+      mid_cycle();
+      for (int c = 1; c < CORES; c++)
+        if (!held[c] && tasks[long_task].taken[c] == 10) begin
+          ready_mode[c] = READY_NEVER;
+          held[c] = 1;
+        end
+    end
+
+    // N once M has left core 0
+    while (cycle < limit && !tasks[wide].done[0])
+      mid_cycle();
+    mid_cycle();
     presented = cycle + 1;
-    present_at(1, 2, 4, presented, wide);
-    present_at(2, 0, 1, presented + 12, single);
+    present_at(2, 0, 1, presented, single);
+    raised = presented + 5;
+    ready_from(4'b1110, raised);
     limit = cycle + 200;
     while (cycle < limit && !tasks[single].started[0])
       @(clock_tick);
@@ -1465,13 +1494,14 @@ class test_library extends register_agent;
 
     finished = tasks[single].t_complete;
     setup = tasks[opener].start_core == 0 && tasks[long_task].start_core == 1 && tasks[wide].start_core == 0
-            && tasks[single].start_core == 0 && tasks[wide].done[0] && tasks[wide].t_done[0] <= finished;
+            && tasks[single].start_core == 0 && tasks[wide].done[0] && tasks[wide].t_done[0] <= finished
+            && finished == raised - 1;
     for (int c = 1; c < CORES; c++)
-      setup &= tasks[wide].t_start[c] > finished;
+      setup &= tasks[wide].t_start[c] > finished && tasks[long_task].t_done[c] > raised;
     latency = int'(tasks[single].t_start[0] - finished);
-    figures = $sformatf("last beat in cycle A = %0d, first transfer on launch0 in A + %0d (at most A + 8); streams of the earlier task end on cores 1 to 3 in A + %0d, %0d, %0d",
-                        finished, latency, tasks[long_task].t_done[1] - finished, tasks[long_task].t_done[2] - finished,
-                        tasks[long_task].t_done[3] - finished);
+    figures = $sformatf("last beat in cycle A = %0d, launch ports 1 to 3 ready from A + %0d, first transfer on launch0 in A + %0d (at most A + 8); the earlier task's streams on cores 1 to 3 from A + %0d, %0d, %0d",
+                        finished, raised - finished, latency, tasks[wide].t_start[1] - finished,
+                        tasks[wide].t_start[2] - finished, tasks[wide].t_start[3] - finished);
     if (!setup)
       figures = {"setup not reached: ", figures};
     verdict("latency_behind_waiting_streams", setup && tasks[single].started[0] && latency <= 8, figures);
