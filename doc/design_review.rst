@@ -75,8 +75,9 @@ still marked planned have not been run.
        chained find-first-sets lengthen the one-cycle allocator loop.
      - minor
      - Reservation by count, one index taken at each chunk write.
-     - ``test=full_store`` with the assertion that allocate and release take
-       effect in the next cycle
+     - ``test=release_latency``: one, two and four launched tasks released
+       in one cycle, and resident and spilled tasks without groups, each
+       serving a first beat presented in the next cycle
    * - R8
      - Under fixed offsets the fourth of four one-group tasks dealt to cores 0
        to 3 has its valid at cycle 9.
@@ -184,7 +185,8 @@ still marked planned have not been run.
      - serious
      - A core reset sets a load-request flag, held until the load lands, that
        starts the load through a synchronizer.
-     - ``test=short_reset``, ``rst_n`` low for 3.5 ns between ``pclk`` edges
+     - ``test=reset_core``, with ``rst_n`` low for 3.5 ns between ``pclk``
+       edges
    * - C4
      - With the store full and spill off, a 512-byte task is passed over at
        every release because a waiting 256-byte task always fits.

@@ -14,10 +14,16 @@ floorplan is the same for both. What is seen at the ports and registers is
 specified in the interface specification, and the floorplan, clocking and
 budgets are derived in the specification.
 
-Both revisions are signed off by the release build, one ``make signoff``
-from a clean clone (run 037): the whole sign-off run gives SIGNOFF PASS for
-``athabasca`` on revision A's final database and for ``athabasca-880`` on
-revision B's, and the project's own checks pass on both.
+The figures in these notes are those of release 1.0, the release build of
+run 037 from a clean clone of commit ``d48f5c1``, whose whole sign-off run
+gave SIGNOFF PASS for ``athabasca`` on revision A's final database and for
+``athabasca-880`` on revision B's. That build holds the RTL of commit
+``c85a819``. The RTL has changed since, so that every release serves a first
+beat presented in the next cycle and the launch-latency bound holds behind a
+staged task and behind waiting first reads (interface specification, 3.2
+and 4.2). Both revisions of the current RTL are to be laid out and signed
+off again, and no database of it is delivered yet. The outline, pins, macro
+places, supply grid and clock structure stay the same.
 
 The main figures of the block are listed in the following table.
 
@@ -36,7 +42,8 @@ Layers           signals on M1 to M7, supplies alone on M8 and M9
 Clocks           ``clk`` 1176 ps (revision B 1136 ps), ``pclk`` 10 ns,
                  asynchronous to each other
 Modes            ``func``, and ``shift`` with both clocks at 10 ns
-RTL              frozen at commit ``c85a819`` (specification, section 7.1)
+RTL              frozen at commit ``3f9a8ac`` (specification, section 7.1);
+                 the figures above are of commit ``c85a819``
 ================ ==========================================================
 
 2 Steppings and databases
@@ -48,12 +55,15 @@ the following table.
 ======== ========== ======================= ================== ==================
 Stepping Clock      Database                Built by           State
 ======== ========== ======================= ================== ==================
-A        850 MHz,   ``build/athabasca``     ``make gds``, or   signed off (run
-         1176 ps                            ``make signoff-a`` 037)
-                                            with sign-off
-B        880 MHz,   ``build/athabasca_880`` ``make rev-b``, or signed off (run
-         1136 ps                            ``make signoff-b`` 037), round 1
-                                            with sign-off
+A        850 MHz,   ``build/athabasca``     ``make gds``, or   signed off at
+         1176 ps                            ``make signoff-a`` ``c85a819`` (run
+                                            with sign-off      037); current RTL
+                                                               not yet
+B        880 MHz,   ``build/athabasca_880`` ``make rev-b``, or signed off at
+         1136 ps                            ``make signoff-b`` ``c85a819`` (run
+                                            with sign-off      037), round 1;
+                                                               current RTL not
+                                                               yet
 ======== ========== ======================= ================== ==================
 
 Revision A's final database was built by the release build from a clean

@@ -35,20 +35,20 @@ Write-combining buffer     2 ``fakeram7_64x256``, 128 beats (64 lines)
 Staging buffer             2 ``fakeram7_64x256``, 128 beats (64 lines)
 Task records               2 ``fakeregfile_128x64`` side by side, 128 x 128 bits
 Macros                     22, 18,022 um2 (18 and 15,213 um2 with three groups)
-Standard cells             77,713 and 10,580 um2 synthesized (RTL freeze)
+Standard cells             79,597 and 10,785 um2 synthesized (RTL freeze)
 Outline                    core 275.886 x 220.590 um, die 282.488 x 225.990 um
 Throughput                 one 128-byte task with 8 mesh groups every 5 cycles
 Launch latency             at most 8 cycles for a resident task (section 3.4)
 ========================== ======================================================
 
 The planned size is the synthesized netlist at the RTL freeze (commit
-``c85a819``, the count of run 004): 77,713 standard cells (10,580 um2) and
-18,881 flops with ``BANK_GROUPS`` = 4. The first
-estimate was about 50,000 cells and 13,200 flops. Three bank groups give
-more cells, not fewer, so four are kept. The design is neither padded nor
-cut to meet a count, and the floorplan script sizes the core from the
-netlist (275.9 x 220.6 um). Section 5.1 compares the flops of each unit with
-the first estimate.
+``3f9a8ac``, run 038): 79,597 standard cells (10,785 um2) and 19,117 flops
+with ``BANK_GROUPS`` = 4. The first estimate was about 50,000 cells and
+13,200 flops. Three bank groups give more cells, not fewer, so four are
+kept. The design is neither padded nor cut to meet a count. The outline was
+sized from the netlist of commit ``c85a819`` (77,713 cells, 10,580 um2) and
+is kept (section 7.1). Section 5.1 compares the flops of each unit with the
+first estimate.
 
 2 Units
 =======
@@ -363,9 +363,9 @@ estimated at 8,500 um2, mostly about 13,200 scan flops at 0.36 um2 (4,800 um2)
 and hold buffers on the SRAM inputs (730 um2). The core area is then
 (18,022 + 8,500) / 0.47 = 56,400 um2, which gives a width of
 sqrt(1.25 x 56,400) = 265.5 um and a height of 212.5 um (787 rows of 0.27 um).
-This was the first estimate. The floorplan script derives the outline from
-the synthesized netlist instead: 28,602 um2 at 47% gives a core of 275.886 x
-220.590 um. Ten rows of margin (2.7 um) lie north and south of the core, and
+This was the first estimate. The outline was derived from the synthesized
+netlist of commit ``c85a819`` instead: 28,602 um2 at 47% gives a core of
+275.886 x 220.590 um, which later netlists keep (section 7.1). Ten rows of margin (2.7 um) lie north and south of the core, and
 the east and west margins (3.240 and 3.362 um) make the die exactly 1.25 times
 as wide as it is tall (282.488 x 225.990 um, 63,839 um2).
 
@@ -379,18 +379,18 @@ chunk buffers (``u_store`` ports)    4,096        4,184
 credit FIFOs (``u_expand`` ports)    5,560        5,932
 bank read registers                  1,024        1,090
 ``tex_pipe``                         1,152        1,152
-allocator, spill, APB                about 1,400  4,376
-launch queue, streams, release       none         2,083
+allocator, spill, APB                about 1,400  4,500
+launch queue, streams, release       none         2,195
 other                                none         64
-total                                13,232       18,881
+total                                13,232       19,117
 ==================================== ============ ===========
 
-The spill path's data registers (3,252 flops, among them 768 for AXI write
+The spill path's registers (3,376 flops, among them 768 for AXI write
 data, 512 for the read buffer and 768 for the write-combining and staging
 ports) and the expander's launch queue, per-stream state and release logic
-were left out of the estimate, and account for most of the difference. Of the 58,800
-combinational cells, about 11,700 are inverters that turn the DFFHQNx1 QN
-output into Q, and about 5,600 are buffers from the mapping.
+were left out of the estimate, and account for most of the difference. Of the
+60,460 combinational cells, about 11,800 are inverters that turn the DFFHQNx1
+QN output into Q, and about 5,800 are buffers from the mapping.
 
 5.2 Regions
 -----------
@@ -529,16 +529,17 @@ chunk buffer to bank group write pins       one cycle across about 150 um
 7.1 RTL freeze of revision A
 ----------------------------
 
-The RTL of revision A is frozen at commit ``c85a819``, the RTL that every run
-from run 004 on was built from. Scan, the clock trees and the flow's repairs
-change the netlist after synthesis, never the RTL. After the freeze, an RTL
-change needs a reason from a report, a review or a failing test, and is
-recorded in the run records.
+The RTL of revision A is frozen at commit ``3f9a8ac``. Scan, the clock trees
+and the flow's repairs change the netlist after synthesis, never the RTL.
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in the run records.
 
-The outline that 47% starting utilization gives from the frozen netlist
-(10,580.1 um2 of standard cells and 18,022.0 um2 of macros) is given in the
-following table. The die adds ten rows north and south of the core for the
-pins, and east and west margins that make it 1.25:1.
+The outline was sized at 47% starting utilization from the netlist of commit
+``c85a819`` (10,580.1 um2 of standard cells and 18,022.0 um2 of macros) and
+is kept for chip integration, so the frozen netlist (10,784.7 um2) starts at
+47.33%. The outline is given in the following table. The die adds ten rows
+north and south of the core for the pins, and east and west margins that
+make it 1.25:1.
 
 =============== ================ =================
 Item            Core             Die
