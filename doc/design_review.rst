@@ -256,3 +256,89 @@ below. They are listed in the same form.
        workload at 7.000 cycles per task with a launch latency of 6; later
        RTL was not run with three groups.
      - run: testbench on a ``BANK_GROUPS`` = 3 build (not in the repository)
+
+3 Findings after the first release
+==================================
+
+Cases worked through the RTL of release 1.0 against the interface
+specification showed the faults F1 to F5, which changed the release table,
+the allocator, the spill path, the launch head and the bank arbiter. The
+changed plan was then reviewed in the same way as the first one, which gave
+L1 and L2. They are listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F1
+     - With every chunk in use, two launched tasks finishing in one cycle L
+       serve a waiting two-chunk task only in L + 5, and four in L + 7,
+       since the release table freed one task a cycle.
+     - serious
+     - Every finished task frees its record and chunk count in the next
+       cycle on a lane of its own, and the chunks drain into the free vector
+       one task a cycle behind the count.
+     - ``test=release_latency``, cases ``release_two_launches`` and
+       ``release_four_launches``
+   * - F2
+     - A spilled task without groups whose last write response is accepted
+       in cycle B frees its record for a first beat presented in B + 2, not
+       B + 1.
+     - serious
+     - The spill queue's head and its last response are decided a cycle
+       ahead, so the release leaves a register in B + 1.
+     - ``test=release_latency``, cases ``release_spilled_no_groups`` and
+       ``release_spilled_record_order``
+   * - F3
+     - A spilled task without groups queued behind a spilled task that waits
+       for staging room keeps its record until that task's read back starts
+       (80 cycles after its last response in the bench's case).
+     - serious
+     - Tasks leave the spill queue at their last response. Those without
+       groups are released there, and the others wait in a read-back queue
+       of their own.
+     - ``test=release_latency``, case ``release_behind_staging_wait``
+   * - F4
+     - A one-group resident task behind a staged task that has just entered
+       the launch queue goes through the record SRAM and launches 9 cycles
+       after its last beat.
+     - serious
+     - The launch head keeps a copy of the latest resident record and loads
+       a queued resident task from it.
+     - ``test=release_latency``, case ``latency_behind_staged`` (8 cycles)
+   * - F5
+     - Three waiting first reads of an earlier task kept a bank group ahead
+       of the head read, which then launched 9 cycles after its last beat.
+     - serious
+     - The head read goes ahead of every stream at its group. A waiting
+       first read is passed by at most seven head reads.
+     - ``test=release_latency``, case ``latency_behind_waiting_streams``
+       (6 cycles)
+   * - L1
+     - With launch ports 1 and 2 held off, one-group tasks dealt round robin
+       fill all eight release entries from cores 1 and 2. A task for the
+       idle, ready core 3 then waits at the head for a release entry and
+       launches 208 cycles after its last beat.
+     - serious
+     - The bound's condition in the interface specification, section 4.2,
+       now includes a free release entry for the task. A cap on the entries
+       that one core can hold would need a new release rule and is not
+       made.
+     - none in the bench; shown in a review simulation
+   * - L2
+     - With three bank groups, a full chunk of another port granted two
+       cycles before the head read writes its beat 3 in the head read's group,
+       and behind a staged task that has just entered the launch takes 9
+       cycles.
+     - serious, for the fallback
+     - Open. Four bank groups are built, where a task's own write keeps such
+       a slot out of the window. The three-group build is not covered by the
+       bench (I4), and the specification, section 3.4, gives its latency of
+       9 cycles in this case.
+     - none in the bench; shown in a review simulation of a
+       ``BANK_GROUPS`` = 3 build

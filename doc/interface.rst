@@ -275,9 +275,10 @@ transfers than that core can take stops every later staged task.
 
 The first transfer of a resident task leaves at most 8 cycles after the
 acceptance of its last beat, when its receiving cores are ready and are not
-streaming an earlier task, and no earlier task waits at the head of the
-launch queue for a core, for an earlier staged task or for a free release
-entry. This holds whatever the other task ports do.
+streaming an earlier task, when a release entry is free for it, and when no
+earlier task waits at the head of the launch queue for a core, for an
+earlier staged task or for a free release entry. This holds whatever the
+other task ports do.
 
 5 L2 ports
 ==========

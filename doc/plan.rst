@@ -277,9 +277,12 @@ latest resident record, never from the record SRAM. The head's first read
 goes ahead of every stream at its group and only a chunk write can hold it,
 and none is granted for the cycle of that read. The two spare cycles cover a
 task that reaches the head behind one that is leaving it, such as a staged
-task that has just entered the queue. With three
-groups a full last chunk writes its beat 3 in cycle 2, in the group of beat 0,
-so the first read issues in cycle 3 and valid rises in cycle 7.
+task that has just entered the queue. With three groups the first read also
+issues in cycle 2 and valid rises in cycle 6, but a full chunk of another
+port granted two cycles before the head read can write its beat 3 in the
+head read's group. Behind a staged task that has just entered, the latency
+is then 9 cycles, so the three-group build misses the bound (design review,
+L2).
 
 When four ports complete a task in the same cycle, only one last beat is
 accepted in that cycle, and the others are held until a write slot is free.

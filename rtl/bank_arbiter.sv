@@ -74,11 +74,10 @@ module bank_arbiter #(
   // and rotation from the pointer breaks ties.
   //
   // The head read beats every stream, so only a chunk write can hold it back.
-  // This cannot starve a waiting first read. While one waits, the store
-  // writes at most one chunk in K + 1 cycles, every resident task needs a
-  // chunk write before its head read, and the launch queue holds at most 128
-  // tasks. Head reads and writes therefore leave the group free in most
-  // cycles, and the rotation serves the waiting read after at most three
+  // This cannot starve a waiting first read. Tasks are dealt round robin,
+  // each with at most one head read, and the stream's core takes one waiting
+  // task and then stops the head. At most seven head reads therefore pass
+  // the waiting read, and the rotation then serves it after at most three
   // others.
   for (genvar g = 0; g < BANK_GROUPS; g++) begin : g_group
     logic [1:0] pointer;
