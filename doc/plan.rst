@@ -42,8 +42,8 @@ Launch latency             at most 8 cycles for a resident task (section 3.4)
 ========================== ======================================================
 
 The planned size is the synthesized netlist at the RTL freeze (commit
-``3f9a8ac``, run 038): 79,597 standard cells (10,785 um2) and 19,117 flops
-with ``BANK_GROUPS`` = 4. The first estimate was about 50,000 cells and
+``84adea6``, synthesized in run 038): 79,597 standard cells (10,785 um2)
+and 19,117 flops with ``BANK_GROUPS`` = 4. The first estimate was about 50,000 cells and
 13,200 flops. Three bank groups give more cells, not fewer, so four are
 kept. The design is neither padded nor cut to meet a count. The outline was
 sized from the netlist of commit ``c85a819`` (77,713 cells, 10,580 um2) and
@@ -532,7 +532,7 @@ chunk buffer to bank group write pins       one cycle across about 150 um
 7.1 RTL freeze of revision A
 ----------------------------
 
-The RTL of revision A is frozen at commit ``3f9a8ac``. Scan, the clock trees
+The RTL of revision A is frozen at commit ``84adea6``. Scan, the clock trees
 and the flow's repairs change the netlist after synthesis, never the RTL.
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, and is recorded in the run records.
