@@ -11,7 +11,7 @@ ASAP7 block, `athabasca`, with 22 SRAM macros, signed off at 850 MHz
 (revision A) and at 880 MHz by timing ECO on revision A's routed database
 (revision B).
 
-![Revision A's signed-off database, from the release build (run 037)](runs/routed.png)
+![Revision A of the current RTL, routed in run 038 (not signed off)](runs/038_excerpts/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -20,26 +20,38 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0.** One `make signoff` from a clean clone of commit `d48f5c1`
-(run 037, `SIGNOFF_JOBS=7 make -j2 signoff`, an empty build folder) built
-revision A from the RTL to GDS in 3 h 30 min, then revision B by one round of
-threshold swaps on revision A's routed database, and judged both:
+**Not signed off at this commit.** The RTL is frozen at commit `84adea6`
+(specification, section 7.1), and neither revision has yet been laid out
+and signed off from it.
 
-- Revision A, 850 MHz (1176 ps): the whole `signoff` run gives **SIGNOFF
-  PASS** for `athabasca` (28 passed), and the project's own checks
-  pass (6 of 6).
-- Revision B, 880 MHz (1136 ps): the whole `signoff` run gives **SIGNOFF
-  PASS** for `athabasca-880` (29 passed), with the frozen table,
-  equivalence to revision A's synthesized netlist and the share of touched
-  instances among them, and the project's own checks pass (6 of 6).
-
+Release 1.0, one `make signoff` from a clean clone of commit `d48f5c1`
+(run 037), signed off both revisions of the RTL of commit `c85a819`:
+SIGNOFF PASS for `athabasca` at 1176 ps (28 passed) and for `athabasca-880`
+at 1136 ps (29 passed), with the project's own checks passing on both.
 runs/signoff.csv holds that run's figures, and its record is
-runs/037_release.rst. The flow routes once: the global-route stage repairs
-in rounds until its own estimates leave no slew, capacitance or hold miss
-and at least +20 ps of setup in both modes, the detailed route runs once,
-and the ECO stage and revision B's round swap threshold flavours on the
-routed database, which changes no wire. The RTL is frozen at commit
-`c85a819` (specification, section 7.1).
+runs/037_release.rst. That RTL misses two targets in cases that the bench
+now runs (design review, F1 to F5): several releases in one cycle and
+spilled tasks without groups took effect one or more cycles late, and a
+resident task launched 9 cycles after its last beat behind a staged task
+and behind waiting first reads. The RTL of `84adea6` meets both in the
+bench's `test=release_latency` run, and its netlist keeps the outline.
+
+Run 038 built revision A of the same RTL from a clean clone of commit
+`3f9a8ac` (its RTL differs from `84adea6` in one comment) to GDS in 2 h 20
+min and judged parts of both revisions (record runs/038_release_latency_build.rst).
+Revision A passed sign-off's parasitics, slack, electrical, placement,
+macros, grid, routing, power and ir groups: setup +11.9 ps at SS, hold
++2.6 ps at FF, a static drop of 2.15%. Revision B's round of 63
+threshold swaps passed parasitics, slack (setup +10.0 ps at 1136 ps),
+electrical and frozen. The whole sign-off of either revision was not run,
+and runs/signoff.csv is release 1.0's.
+
+The flow routes once: the global-route stage repairs in rounds until its
+own estimates leave no slew, capacitance or hold miss and at least +20 ps
+of setup in both modes, the detailed route runs once, and the ECO stage and
+revision B's round swap threshold flavours on the routed database, which
+changes no wire. No ECO script or patch belongs to release 1.0's database
+alone: both revisions are rebuilt by the same scripts.
 
 Earlier builds are recorded in runs/: the first clean-clone release build
 (run 035, commit `f2a415b`) gave SIGNOFF FAIL on a shift-mode removal miss
@@ -48,33 +60,50 @@ limit (0.3252 ns), which the global-route stage now repairs (commit
 `dc8530e`, run 036). Runs 032 to 034 signed off both revisions on a kept
 build folder with an earlier flow that routed twice.
 
-The table gives the targets against the measured results of the release
-build, run 037 at commit `d48f5c1`, unless a row names another run.
+The table gives the targets against the measured results. The current RTL's column gives the bench at commit `84adea6` and run 038's build of the same RTL as far as it went; release 1.0's columns give run 037 at commit `d48f5c1` (RTL of `c85a819`) unless a row names another run.
 
-| Target | Limit | Revision A, 850 MHz | Revision B, 880 MHz | Source |
-|---|---|---|---|---|
-| Sign-off | `signoff`, SIGNOFF PASS | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable; own checks 6 of 6 | SIGNOFF PASS for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 | run 037, `make signoff` |
-| Core clock | A 1176 ps, B 1136 ps at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF: setup +11.3 ps at SS (output `launch2_data[152]`), internal +14.9 ps | met: setup +10.3 ps at SS (output `launch2_data[179]` and input `launch1_ready`) | run 037 |
-| Hold, recovery, removal | no negative slack at any corner, both modes | hold +12.7 ps at SS, +18.2 ps at TT, +7.4 ps at FF; shift-mode removal from `rst_n` +47.1 ps and from `presetn` +44.7 ps at FF | the same (flavour swaps on setup paths only) | run 037 |
-| Share of instances touched | at most 4% over all rounds | -- | 0.051% (50 threshold swaps in one round, none added, moved or sized) | run 037, goal `eco_touched_pct` |
-| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 | 5.000 | run 037, bench |
-| Launch latency, resident task | at most 8 cycles | 6 | 6 | run 037, bench |
-| Standard cells | planned 77,713 (first estimate about 50,000) | 77,691 in the synthesized netlist; 97,180 placed besides fillers, taps and macros, 14,576 um2 | the same count; 50 cells in a faster flavour | run 037 |
-| Macros | 22 | 22 | 22, frozen | run 037 |
-| Outline | 1.25:1 at 47% starting utilization | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1, 63,839 um2) | frozen | run 037, `check_floorplan.py` |
-| Scan | 23 chains on clk, 1 on pclk | 24 chains, 18,863 scan flops; every chain flushes on the final netlist (0 failures) | the same | run 037, `scan_shift.sh` |
-| Global routing | no overflow | 0 on M2 to M7 (1,534,559 um) | frozen wires | run 037 |
-| Detailed routing | no violation | 0 after five passes, 1 h 23 min 32 s at 14 threads, peak 44.8 GB; sign-off's router check clean | no wire changed; router check clean | run 037 |
-| Static IR drop | at most 3% per rail, each SRAM 3 mW when active | VDD 2.12% (14.9 mV), VSS 1.39% (9.7 mV) at 158.10 mW | VDD 2.19% (15.3 mV), VSS 1.42% (9.9 mV) at 161.22 mW (the workload at 1136 ps) | run 037 |
-| SLVT share of cells | at most 35% | 0.59% (578 of 97,180) | 0.65% (628) | run 037, `slvt_share.py` |
-| Four-state after reset | no unknown control output | pass (200 samples of 30 control outputs, 0 unknown) | pass | run 037, `four_state.sh` |
-| Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (B 56.8 ps) of the mean | slew at most 58.6 ps at TT; port registers within 39.4 ps at SS, 34.3 ps at TT, 33.9 ps at FF; `clk` mean insertion 334.7 ps at SS | the same tree, frozen | run 037 |
-| Slew and capacitance | Liberty's limits (0.32 ns) | worst 0.3034 ns at SS (a FIFO flop's scan input); capacitance 17.55 of 23.04 fF | the same | run 037 |
-| DRC, LVS | `signoff` | DRC clean (82,631 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean | the same | run 037 |
-| Hand-off views | built by make, never committed | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes; `make check-views` 0 findings | the same files; `make check-views-880` 0 findings | run 037 |
+| Target | Limit | Current RTL, revision A | Release 1.0, revision A | Release 1.0, revision B | Source |
+|---|---|---|---|---|---|
+| Sign-off | `signoff`, SIGNOFF PASS | not run; run 038 passed 9 of sign-off's groups on A and 4 on B (SIGNOFF PARTIAL) | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable; own checks 6 of 6 | SIGNOFF PASS for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 | run 037, `make signoff` |
+| Core clock | A 1176 ps, B 1136 ps at SS, 0.63 V, 100 C | run 038: setup +11.9 ps at SS (output `launch2_data[246]`); revision B's round +10.0 ps at 1136 ps | met in both modes at SS, TT and FF: setup +11.3 ps at SS (output `launch2_data[152]`), internal +14.9 ps | met: setup +10.3 ps at SS (output `launch2_data[179]` and input `launch1_ready`) | run 037 |
+| Hold, recovery, removal | no negative slack at any corner, both modes | run 038: hold +32.8 ps at SS, +15.0 ps at TT, +2.6 ps at FF; shift-mode reset paths +41.7 ps (`presetn`) and +94.2 ps (`rst_n`) at FF | hold +12.7 ps at SS, +18.2 ps at TT, +7.4 ps at FF; shift-mode removal from `rst_n` +47.1 ps and from `presetn` +44.7 ps at FF | the same (flavour swaps on setup paths only) | run 037 |
+| Share of instances touched | at most 4% over all rounds | run 038, B: 63 threshold swaps of 100,361 cells (0.063%), not judged by sign-off | -- | 0.051% (50 threshold swaps in one round, none added, moved or sized) | run 037, goal `eco_touched_pct` |
+| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 (bench) | 5.000 | 5.000 | run 037, bench |
+| Launch latency, resident task | at most 8 cycles | 6 in `test=workload`; 8 behind a staged task and 6 behind waiting first reads (`test=release_latency`) | 6 in `test=workload`; 9 behind a staged task and behind waiting first reads (the cases of `test=release_latency` on the RTL of `c85a819`) | the same RTL | run 037, bench; bench at `84adea6` |
+| Free-list allocate and release | take effect in the next cycle: a released chunk or record serves a first beat presented in the next cycle | met: L + 4 after one, two and four launched tasks released in cycle L, A + 4 after a resident task without groups, B + 4 after a spilled one, B' + 4 behind a task waiting for staging room (`test=release_latency`) | missed on the RTL of `c85a819`: L + 5 and L + 7 for two and four releases, B + 5, B' + 80 | the same RTL | bench at `84adea6`; the RTL of `c85a819` in the same bench |
+| Standard cells | planned 79,597 at the RTL freeze (first estimate about 50,000) | 79,597 in the synthesized netlist, 19,117 flops; 100,361 placed besides fillers, taps and macros, 14,927 um2 (run 038) | 77,691 in the synthesized netlist; 97,180 placed besides fillers, taps and macros, 14,576 um2 | the same count; 50 cells in a faster flavour | run 037 |
+| Macros | 22 | 22 | 22 | 22, frozen | run 037 |
+| Outline | 1.25:1 at 47% starting utilization | the same core and die, 47.33% at the start (run 038 floorplan) | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1, 63,839 um2) | frozen | run 037, `check_floorplan.py` |
+| Scan | 23 chains on clk, 1 on pclk | 24 chains, 19,099 scan flops, stitched in run 038's placement; not yet flushed | 24 chains, 18,863 scan flops; every chain flushes on the final netlist (0 failures) | the same | run 037, `scan_shift.sh` |
+| Global routing | no overflow | run 038: 0 on M2 to M7 (1,604,713 um) | 0 on M2 to M7 (1,534,559 um) | frozen wires | run 037 |
+| Detailed routing | no violation | run 038: 0 after five passes, 36 min 21 s at 14 threads, peak 45.3 GB; router check clean | 0 after five passes, 1 h 23 min 32 s at 14 threads, peak 44.8 GB; sign-off's router check clean | no wire changed; router check clean | run 037 |
+| Static IR drop | at most 3% per rail, each SRAM 3 mW when active | run 038: VDD 2.15% (15.0 mV), VSS 1.40% at 158.58 mW | VDD 2.12% (14.9 mV), VSS 1.39% (9.7 mV) at 158.10 mW | VDD 2.19% (15.3 mV), VSS 1.42% (9.9 mV) at 161.22 mW (the workload at 1136 ps) | run 037 |
+| SLVT share of cells | at most 35% | not yet | 0.59% (578 of 97,180) | 0.65% (628) | run 037, `slvt_share.py` |
+| Four-state after reset | no unknown control output | not yet | pass (200 samples of 30 control outputs, 0 unknown) | pass | run 037, `four_state.sh` |
+| Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (B 56.8 ps) of the mean | not yet | slew at most 58.6 ps at TT; port registers within 39.4 ps at SS, 34.3 ps at TT, 33.9 ps at FF; `clk` mean insertion 334.7 ps at SS | the same tree, frozen | run 037 |
+| Slew and capacitance | Liberty's limits (0.32 ns) | run 038: worst 0.2960 ns at SS; electrical passed | worst 0.3034 ns at SS (a FIFO flop's scan input); capacitance 17.55 of 23.04 fF | the same | run 037 |
+| DRC, LVS | `signoff` | not yet | DRC clean (82,631 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean | the same | run 037 |
+| Hand-off views | built by make, never committed | not yet | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes; `make check-views` 0 findings | the same files; `make check-views-880` 0 findings | run 037 |
+
 
 ## Open
 
+- Neither revision of the RTL of commit `84adea6` is laid out and signed
+  off: the release build (`SIGNOFF_JOBS=7 make -j2 signoff` from a clean
+  clone, about 5 h 40 min in run 037) is the next work. Run 038 judged only parts of both revisions
+  (above), and its hold margin at FF is 2.6 ps (run 037: 7.4 ps).
+- Run 038's clock tree spreads wider than earlier trees on the same
+  scripts: 115.9 ps of skew over the `clk` registers at the tree stage
+  (run 032: 66.3 ps), with single-register copies of the credit FIFOs'
+  clock gates about 50 ps early at the smallest gate. Its cause is not
+  found.
+- The launch-latency bound needs a free release entry for the task: with
+  two launch ports held off, tasks for them fill all eight entries and a
+  task for an idle core waits at the head (208 cycles in a review
+  simulation, design review L1). No bench run covers this case.
+- With three bank groups, a full chunk of another port can hold the head
+  read behind a staged task, for a latency of 9 cycles (design review, L2);
+  the three-group build is not covered by the bench.
 - The global-route stage's repair rounds run on global-route parasitics,
   where every buffer that the resizer inserts sets off an incremental
   global route of the whole design: round 1's slew repair takes most of
