@@ -21,8 +21,8 @@ in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 **Not signed off at this commit.** The RTL is frozen at commit `84adea6`
-(specification, section 7.1), and neither revision has yet been laid out
-and signed off from it.
+(specification, section 7.1), and no whole sign-off of either revision has
+been run on it.
 
 Release 1.0, one `make signoff` from a clean clone of commit `d48f5c1`
 (run 037), signed off both revisions of the RTL of commit `c85a819`:
@@ -46,9 +46,10 @@ threshold swaps passed parasitics, slack (setup +10.0 ps at 1136 ps),
 electrical and frozen. The whole sign-off of either revision was not run,
 and runs/signoff.csv is release 1.0's.
 
-The flow routes once: the global-route stage repairs in rounds until its
-own estimates leave no slew, capacitance or hold miss and at least +20 ps
-of setup in both modes, the detailed route runs once, and the ECO stage and
+The flow routes once: the global-route stage repairs in up to three rounds,
+until its own estimates leave no slew, capacitance or hold miss and at
+least +20 ps of setup in both modes (run 038 ended at +8.2 ps), the
+detailed route runs once, and the ECO stage and
 revision B's round swap threshold flavours on the routed database, which
 changes no wire. No ECO script or patch belongs to release 1.0's database
 alone: both revisions are rebuilt by the same scripts.
