@@ -286,13 +286,18 @@ module release_table
     end
   end
 
+  // Chunks of the slots released in this cycle, read by the assertion below
+  logic [4:0] slot_sum;
+  always_comb begin
+    slot_sum = 5'd0;
+    for (int k = 0; k < SLOTS; k++)
+      slot_sum += release_select[k] ? 5'(chunk_count[k]) : 5'd0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      automatic logic [4:0] slot_sum = 5'd0;
       assert (!(allocate && !free_available));
       assert (!(allocate && allocate_receive == 4'd0));
-      for (int k = 0; k < SLOTS; k++)
-        slot_sum += release_select[k] ? 5'(chunk_count[k]) : 5'd0;
       assert ($countones(rel_valid) == $countones(release_select));
       assert (rel_chunk_total == slot_sum);
     end

@@ -221,6 +221,135 @@ foreach gate $gates {
   [$gate findITerm CLK] connect $best
 }
 
+# The tree builder can also hang a gate on an inner net of the gates' tree,
+# above the last buffer levels. On run 038's tree one copy hung on a net
+# that drives 11 of the tree's buffers, and its four registers were clocked
+# 80 ps before the mean on the routed extraction (sign-off's port skew, 73
+# ps at SS), where sizing the copy down moves it 15 ps at most. Such a gate
+# joins the nearest leaf net of the gates' tree: a net that drives gates
+# and no buffer.
+proc net_loads {net} {
+  set buffers 0
+  set gates   0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      incr buffers
+    } elseif {[string match ICG* $master]} {
+      incr gates
+    }
+  }
+  return [list $buffers $gates]
+}
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL"} continue
+  lassign [net_loads $out] buffers gates_driven
+  if {$buffers == 0 && $gates_driven > 0} {
+    lappend gate_leaves $inst
+  }
+}
+set rehung 0
+foreach gate $gates {
+  set net [[$gate findITerm CLK] getNet]
+  lassign [net_loads $net] buffers gates_driven
+  if {$buffers == 0} continue
+  lassign [$gate getLocation] x y
+  set best ""
+  foreach leaf $gate_leaves {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 607 "the gates' tree has no leaf net for [$gate getName]"
+  }
+  set leaf_net [[$best findITerm Y] getNet]
+  utl::report [format "%s hung on %s (%d buffers), joins %s (%.1f um)" [$gate getName] [$net getName] \
+                 $buffers [$leaf_net getName] [expr {double($best_distance) / $dbu}]]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $leaf_net
+  incr rehung
+}
+utl::report "$rehung gates moved to a leaf net of the gates' tree"
+
+# ----------------------------------------------------------------------------
+# Wide leaves of the register tree split
+# ----------------------------------------------------------------------------
+# The builder's clusters may span 40 um, and some join two clumps of
+# registers 25 to 30 um apart. On run 038's routed database the three
+# leaves over sign-off's clock-pin slew limit (142 ps at TT against 60)
+# spanned 37 to 50 um of half perimeter with 30 registers each, with 60 to
+# 125 um of wire on M2 and M3, and were already at BUFx16f. A leaf whose
+# registers span more than leaf_span of half perimeter gets a second
+# buffer of its size from the same input net: its registers are cut at the
+# widest gap along the longer side of their box (between the first and
+# last quarter of them), and each buffer goes to the centre of its half.
+set leaf_span [expr {35 * $dbu}]
+set split_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} continue
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL" || ![drives_registers $out]} continue
+  set sinks {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 8} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_span} continue
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set count  [llength $sorted]
+  set cut    [expr {$count / 2}]
+  set widest -1
+  for {set i [expr {$count / 4}]} {$i < $count - $count / 4} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set near [lrange $sorted 0 [expr {$cut - 1}]]
+  set far  [lrange $sorted $cut end]
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+  set net  [odb::dbNet_create $block "[$out getName]_split"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach {buffer half} [list $inst $near $copy $far] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $half {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::report [format "%s split: %d and %d registers, %.1f x %.1f um" [$inst getName] \
+                 [llength $near] [llength $far] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+  incr split_leaves
+}
+utl::report "$split_leaves leaves of the register tree split"
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
