@@ -12,20 +12,9 @@
 # Each round times the clk registers' clock pins at the slow corner, finds
 # the gate copy that drives each gated register's clock and its latest and
 # earliest register and worst slew, and sizes the copy one step along the
-# ladder: up when its slew is over the bound, down when its registers are
-# early and its slew leaves room. A copy sized up for slew is never sized
-# down again, so that the rounds do not swing.
-#
-# Late copies are not sized up here. On run 038 these estimates put the
-# payload slots' copies 70 ps after the mean (478 ps against 405 ps for
-# u_store.g_port[0].u_port.g_slot[0].u_gate.u_cell), where the tree stage's
-# placement estimates had them within 10 ps of the free-tree mean and the
-# routed extraction, with the copy sized up to ICGx5, 2 ps after the mean;
-# the free tree's leaves read within 7 ps of their routed figures. With the
-# 95 copies that the rounds sized up for it, the gated registers came 18
-# ps before the mean of all clk registers once routed, and the free-tree
-# registers 18 ps after it. The tree stage balances the copies against the
-# free tree on its placement estimates.
+# ladder: up when its registers are late or its slew is over the bound,
+# down when they are early and its slew leaves room. A copy sized up for
+# slew is never sized down again, so that the rounds do not swing.
 #
 # Gate copies are sized both ways. ICGx1 to ICGx5 share one clock-pin
 # capacitance (2.13 fF), so a copy's size does not move its parent's
@@ -171,11 +160,12 @@ proc clock_eco {} {
         }
         continue
       }
-      # A late copy is counted but not sized up: see the note above
-      incr late $over_late
-      if {$over_slew} {
-        incr slewed
-        dict set no_down $name 1
+      if {$over_late || $over_slew} {
+        incr late   $over_late
+        incr slewed $over_slew
+        if {$over_slew} {
+          dict set no_down $name 1
+        }
         if {[clock_eco_step $driver 1]} {
           dict set changed $name 1
           incr sized
