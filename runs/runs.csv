@@ -50,3 +50,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 037,release,whole sign-off revision B (make signoff from a clean clone; SIGNOFF PASS 29 passed),10.3,0.0,7.4,0,0,14576.0
 038,release_latency_build,sign-off timing and layout groups revision A (parasitics slack electrical placement macros grid routing power ir; no whole run),11.9,0.0,2.6,0,0,14927.1
 038,release_latency_build,sign-off groups revision B (parasitics slack electrical frozen; goals asked without the bench; no whole run),10.0,0.0,2.6,0,0,14927.1
+039,clock_tree_build,whole sign-off revision A (make signoff from a clean clone of d74bd28; SIGNOFF FAIL 27 passed; clocks failed: port skew 97.1 ps),10.5,0.0,4.6,0,0,14915.6
+039,clock_tree_build,whole sign-off revision B (make signoff from a clean clone of d74bd28; SIGNOFF FAIL 28 passed; clocks failed: port skew 97.1 ps),9.1,0.0,4.6,0,0,14915.6
