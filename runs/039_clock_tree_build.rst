@@ -235,6 +235,27 @@ What is still open
   placement: 142.3 ps); the gate move did not act on this build's tree.
 - runs/signoff.csv stays release 1.0's.
 
+Where the late branches lose their time
+---------------------------------------
+
+On the routed extraction (excerpt ``routed_branch_paths.txt``) both late
+groups lose it on one net each, from a level-4 or level-5 buffer to 12 or
+13 leaf buffers:
+
+- ``clknet_5_24__leaf_clk_regs`` (BUFx16f to 13 leaves): 89.2 ps from the
+  driver's output (305.1 ps) to ``clkbuf_leaf_204``'s input (394.3 ps). Its
+  206 um of routed wire is 2.77 times the half perimeter of its pins, the
+  largest ratio of the trees' inner nets (1.4 to 2.0 for the others).
+  The same net of an on-time branch, ``clknet_5_15__leaf_clk_regs``, takes
+  22.9 ps.
+- ``clknet_4_0_0_clk`` of the gates' tree (BUFx12 to 12 leaves): 67.7 ps
+  from 257.8 to 325.5 ps, 148.9 um of wire, and the leaf buffer then takes
+  75.9 ps on the slow edge that this net gives it.
+
+The tree stage's placement estimates give these nets far less delay
+(14.3 ps for the first). Splitting such nets, as the leaves now are, or
+sizing their drivers on the global-route estimates, is the next step.
+
 After the build
 ---------------
 

@@ -103,8 +103,11 @@ The table gives the targets against the measured results. The current RTL's colu
   within 50 ps of the free-tree mean; once routed they came 60 to 104 ps
   after the mean. The global-route estimates saw them late, but the clock
   ECO there sizes only gates and leaves, and the late gates were already
-  at ICGx5. The mend has to balance on estimates of the routed clock nets
-  and act on the branch drivers and nets. The next build is a rebuild from
+  at ICGx5. On the routed extraction each late group loses its time on
+  one net from a level-4 or level-5 buffer to 12 or 13 leaf buffers (89.2
+  ps on `clknet_5_24__leaf_clk_regs`, 67.7 ps on `clknet_4_0_0_clk`,
+  against 22.9 ps on an on-time branch). The mend has to act on such nets
+  and their drivers, on estimates that see their routed length. The next build is a rebuild from
   the tree stage followed by `make signoff`.
 - The tree-stage gate move (a gate hung on an inner net of the gates'
   tree joins the nearest leaf net) was made for run 038's tree, where one
