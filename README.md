@@ -32,9 +32,12 @@ against 58.8 ps (revision B 56.8 ps), with 301 (B 341) registers over,
 because one branch of the register tree and the payload slots' clock
 gates arrive 60 to 104 ps after the mean once routed. Every other group
 passed on both, and the project's own checks passed on both besides the
-sign-off step. The commits after `d74bd28` take back its change to the
-global-route clock ECO (`6d974b2`, which the tree of run 039 did not
-exercise) and change run records and documents.
+sign-off step. Commit `6d974b2` takes back the change that `d74bd28` made
+to the global-route clock ECO, whose reason run 039 disproved; on run 039's
+tree that change did not act, since the late gates were already at their
+largest size, but a build of this commit redoes the flow from the
+global-route stage. The other commits after `d74bd28` change run records
+and documents.
 
 Release 1.0, one `make signoff` from a clean clone of commit `d48f5c1`
 (run 037), signed off both revisions of the RTL of commit `c85a819`:
