@@ -3,7 +3,8 @@
 # ============================================================================
 # A round that changes no wire. The routed database's extraction (read for
 # each corner) is repaired by swapping cells between the threshold flavours
-# of the same cell (R, L, SL), whose layout and pins are the same: setup by
+# of the same cell (R, L, SL), whose layout and pins are the same: clock
+# skew by the SLVT flavour of the clock drivers of late registers, setup by
 # the resizer's threshold move alone, hold by the slower flavour of a cell
 # on the missing path that has setup slack to give. No cell is added,
 # moved or sized, so no net changes its pins and no net needs routing
@@ -83,6 +84,96 @@ proc in_flavour {cell flavour} {
 proc is_boundary_cell {cell} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)} $cell]
 }
+
+# ----------------------------------------------------------------------------
+# Clock skew: faster flavours for the drivers of late registers
+# ----------------------------------------------------------------------------
+# Sign-off holds every register on a port path within 5% of the period of
+# its clock's mean arrival, at each corner. Its slow corner binds: on run
+# 041's revision A, six slot registers behind three gate copies, each on a
+# leaf of the gates' tree whose gates lie on both sides of a macro, read
+# 59.4 ps after the mean against 58.8 ps. The routed wires stay, so the
+# cell that drives the clock pin of each register that arrives later than
+# the mean by more than the limit less ECO_SWAP_SKEW_GUARD ps goes to SLVT: an
+# ICG copy of 2 registers then read 11.1 ps earlier (run 041 probe). The
+# arrivals are this session's, at the slow corner, with every register of
+# the clock in the mean (sign-off counts only those on port paths), and
+# read a few ps more than sign-off's spread (run 041: 64.2 against 59.4
+# ps for the latest register). Drivers already in SLVT stay.
+set skew_guard [eco_setting ECO_SWAP_SKEW_GUARD 10]
+proc clock_arrivals {clock} {
+  # Arrivals read by vertex are not brought up to date by themselves after
+  # a swap
+  sta::find_timing_cmd 0
+  set rows {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    lappend rows [list $pin [expr {[$path arrival] * 1e12}]]
+  }
+  return $rows
+}
+proc skew_spread {rows} {
+  set sum 0.0
+  set latest ""
+  foreach row $rows {
+    set sum [expr {$sum + [lindex $row 1]}]
+    if {$latest eq "" || [lindex $row 1] > $latest} {
+      set latest [lindex $row 1]
+    }
+  }
+  set mean [expr {$sum / [llength $rows]}]
+  return [list $mean [expr {$latest - $mean}]]
+}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set rows [clock_arrivals $clock_name]
+  if {[llength $rows] == 0} {
+    utl::error FLW 813 "no register of clock $clock_name has a clock arrival"
+  }
+  set limit [expr {0.05 * [get_property $clock period]}]
+  lassign [skew_spread $rows] mean spread
+  set bound [expr {$mean + $limit - $skew_guard}]
+  set drivers [dict create]
+  set late 0
+  foreach row $rows {
+    lassign $row pin arrival
+    if {$arrival <= $bound} continue
+    incr late
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      utl::error FLW 814 "the clock pin [get_full_name $pin] has no single driver"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    dict set drivers [$inst getName] [[$inst getMaster] getName]
+  }
+  utl::report [format "Clock %s: %d registers, mean %.1f ps, latest %+.1f ps, limit %.1f ps;\
+ %d registers later than %+.1f ps, on %d drivers" $clock_name [llength $rows] $mean $spread \
+    $limit $late [expr {$limit - $skew_guard}] [dict size $drivers]]
+  set changed 0
+  dict for {name cell} $drivers {
+    set flavour [flavour_of $cell]
+    if {$flavour eq "" || $flavour eq "SL"} {
+      utl::report "Clock $clock_name: driver $name ($cell) stays"
+      continue
+    }
+    set inst [$block findInst $name]
+    set to [in_flavour $cell SL]
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} {
+      utl::error FLW 815 "no cell $to for the clock driver $name"
+    }
+    $inst swapMaster $master
+    utl::report "Clock $clock_name: driver $name $cell to $to"
+    incr changed
+  }
+  if {$changed > 0} {
+    lassign [skew_spread [clock_arrivals $clock_name]] mean spread
+    utl::report [format "Clock %s after %d swaps: mean %.1f ps, latest %+.1f ps" \
+      $clock_name $changed $mean $spread]
+  }
+}
+swap_report "after clock swaps"
 
 # ----------------------------------------------------------------------------
 # Setup: faster flavours, by the resizer
