@@ -92,7 +92,7 @@ proc is_boundary_cell {cell} {
 # its clock's mean arrival, at each corner. Its slow corner binds: on run
 # 041's revision A, six slot registers behind three gate copies, each on a
 # leaf of the gates' tree whose gates lie on both sides of a macro, read
-# 59.4 ps after the mean against 58.8 ps. The routed wires stay, so the
+# 58.5 to 59.4 ps after the mean against 58.8 ps (56.8 ps at 880 MHz). The routed wires stay, so the
 # cell that drives the clock pin of each register that arrives later than
 # the mean by more than the limit less ECO_SWAP_SKEW_GUARD ps goes to SLVT: an
 # ICG copy of 2 registers then read 11.1 ps earlier (run 041 probe). The
@@ -237,7 +237,8 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       if {$flavour eq "" || $flavour eq "R"} continue
       set setup [get_property $pin slack_max]
       if {$setup > $best_slack} {
-        set best [get_name $cell]
+        # The database's name, whose brackets are escaped
+        set best [[sta::sta_to_db_inst $cell] getName]
         set best_slack $setup
       }
     }
