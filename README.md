@@ -11,7 +11,7 @@ ASAP7 block, `athabasca`, with 22 SRAM macros, signed off at 850 MHz
 (revision A) and at 880 MHz by timing ECO on revision A's routed database
 (revision B).
 
-![Revision A of the current RTL, routed in run 041 (SIGNOFF FAIL on port skew)](runs/040_excerpts/routed.png)
+![Revision A of the current RTL, routed in run 041 with the ECO swaps of run 042 (SIGNOFF PASS)](runs/042_excerpts/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -20,49 +20,47 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Not signed off at this commit.** The RTL is frozen at commit `799f3fe`
-(specification, section 7.1).
+**Both revisions of the current RTL give SIGNOFF PASS (run 042).** The RTL
+is frozen at commit `799f3fe` (specification, section 7.1).
 
-Run 041 (record runs/040_release_build.rst) built commit `3b362bd` from
-the tree stage, on the synthesis and placement of run 040, a clean clone of
-commit `9d9b480` whose inputs to those stages are the same files, and then
-ran `SIGNOFF_JOBS=7 make -j2 signoff`. It gave SIGNOFF FAIL for both
-revisions on one group, clocks: `athabasca` at 1176 ps with 27 groups
-passed, `athabasca-880` at 1136 ps with 28 passed. Both fail only the port
-skew of the `clk` port registers at SS, 59.4 ps against 58.8 ps (revision B
-56.8 ps), with 2 (B 6) of 13,338 registers over. They hang from one
-payload-slot gate copy on a leaf net of the gates' tree whose gates lie on
-both sides of a macro. TT and FF pass. Every other group passed on both,
-and the project's own checks passed on both besides the sign-off step.
-The tree stage now moves a clock buffer whose loads lie across a macro
-from it, which took away run 039's late branch (97.1 ps of port skew).
-The commits after `3b362bd` change run records and documents.
+Run 042 (record runs/042_eco_clock_swaps.rst) built commit `797465f` and
+ran `SIGNOFF_JOBS=7 make -j2 signoff`: SIGNOFF PASS for `athabasca` at
+1176 ps (28 passed) and for `athabasca-880` at 1136 ps (29 passed), with
+the project's own checks passing 6 of 6 on both. runs/signoff.csv holds
+its recorded figures. Its synthesis and placement are those of run 040, a
+clean clone of commit `9d9b480`, and its tree and routes those of run 041
+(commit `3b362bd`); the inputs of those stages are the same files at
+`797465f`, and make rebuilt only the ECO stage and what follows. The ECO
+stage now swaps the clock drivers of registers that arrive late to SLVT,
+which keeps every wire: three payload-slot gate copies, which left run
+041 at 59.4 ps of port skew (limit 58.8 ps, B 56.8 ps), moved it to
+49.5 ps. Commit `be2d309` changes the ECO stage's hold pass in a way that
+no cell of this design reaches (record, Change), and the commits after it
+change run records and documents.
 
 Release 1.0, one `make signoff` from a clean clone of commit `d48f5c1`
-(run 037), signed off both revisions of the RTL of commit `c85a819`:
-SIGNOFF PASS for `athabasca` at 1176 ps (28 passed) and for `athabasca-880`
-at 1136 ps (29 passed), with the project's own checks passing on both.
-runs/signoff.csv holds that run's figures, and its record is
-runs/037_release.rst. That RTL misses two targets in cases that the bench
-now runs (design review, F1 to F5): several releases in one cycle and
-spilled tasks without groups took effect one or more cycles late, and a
-resident task launched 9 cycles after its last beat behind a staged task
-and behind waiting first reads. The current RTL meets both in the bench's
-`test=release_latency` run, and meets the latency bound with three bank
-groups as well (`test=three_group_latency`).
+(run 037), signed off both revisions of the RTL of commit `c85a819`, with
+its figures in runs/037_release.rst. That RTL misses two targets in cases
+that the bench now runs (design review, F1 to F5): several releases in one
+cycle and spilled tasks without groups took effect one or more cycles
+late, and a resident task launched 9 cycles after its last beat behind a
+staged task and behind waiting first reads. The current RTL meets both in
+the bench's `test=release_latency` run, and meets the latency bound with
+three bank groups as well (`test=three_group_latency`).
 
 The flow routes once: the global-route stage repairs in up to three rounds,
 until its own estimates leave no slew, capacitance or hold miss and at
 least +20 ps of setup in both modes (run 041 ended at +10.8 ps), the
 detailed route runs once, and the ECO stage and
 revision B's round swap threshold flavours on the routed database, which
-changes no wire. No ECO script or patch belongs to release 1.0's database
-alone: both revisions are rebuilt by the same scripts.
+changes no wire. No ECO script or patch belongs to one database alone:
+both revisions are rebuilt by the same scripts.
 
-Earlier builds are recorded in runs/: run 039 (a clean clone of commit
-`d74bd28`) gave SIGNOFF FAIL on port skew, 97.1 ps at SS, from a
-register-tree branch whose driver stood across a bank column from its
-leaves; run 038 (commit `3f9a8ac`) laid out the release-timing RTL and
+Earlier builds are recorded in runs/: run 041 (commit `3b362bd`) and run
+039 (a clean clone of commit `d74bd28`) gave SIGNOFF FAIL on port skew,
+59.4 and 97.1 ps at SS, run 039 from a register-tree branch whose driver
+stood across a bank column from its leaves, which the tree stage now
+moves; run 038 (commit `3f9a8ac`) laid out the release-timing RTL and
 failed port skew (one gate copy hung on an inner net of the gates' tree)
 and clock-pin slew (three wide leaves); the tree stage now moves such gates
 and splits such leaves. The first clean-clone release build
@@ -72,27 +70,27 @@ limit (0.3252 ns), which the global-route stage now repairs (commit
 `dc8530e`, run 036). Runs 032 to 034 signed off both revisions on a kept
 build folder with an earlier flow that routed twice.
 
-The table gives the targets against the measured results. The current RTL's column gives run 041 (commit `3b362bd` on run 040's synthesis and placement, both revisions) and the bench at this commit; release 1.0's columns give run 037 at commit `d48f5c1` (RTL of `c85a819`) unless a row names another run.
+The table gives the targets against the measured results. The current RTL's column gives run 042 (commit `797465f` from the ECO stage, on run 041's routed database and run 040's synthesis and placement, both revisions) and the bench at this commit; release 1.0's columns give run 037 at commit `d48f5c1` (RTL of `c85a819`) unless a row names another run.
 
-| Target | Limit | Current RTL, run 041 | Release 1.0, revision A | Release 1.0, revision B | Source |
+| Target | Limit | Current RTL, run 042 | Release 1.0, revision A | Release 1.0, revision B | Source |
 |---|---|---|---|---|---|
-| Sign-off | `signoff`, SIGNOFF PASS | SIGNOFF FAIL for both on clocks (port skew): `athabasca` 27 passed, `athabasca-880` 28 passed; own checks 5 of 6 on each (all but the sign-off step) | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable; own checks 6 of 6 | SIGNOFF PASS for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 | run 037, `make signoff` |
-| Core clock | A 1176 ps, B 1136 ps at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF: A setup +11.9 ps at SS (`task3_valid` to `u_store.slot_passed[1]`), output +11.6 ps (`launch2_data[177]`); B +5.3 ps (`launch3_ready`), output +9.4 ps (`launch0_data[73]`) at 1136 ps | met in both modes at SS, TT and FF: setup +11.3 ps at SS (output `launch2_data[152]`), internal +14.9 ps | met: setup +10.3 ps at SS (output `launch2_data[179]` and input `launch1_ready`) | run 037 |
-| Hold, recovery, removal | no negative slack at any corner, both modes | met: hold +19.5 ps at SS, +20.9 ps at TT, +6.1 ps at FF; shift-mode removal from `presetn` +37.4 ps at FF; the same on B | hold +12.7 ps at SS, +18.2 ps at TT, +7.4 ps at FF; shift-mode removal from `rst_n` +47.1 ps and from `presetn` +44.7 ps at FF | the same (flavour swaps on setup paths only) | run 037 |
+| Sign-off | `signoff`, SIGNOFF PASS | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable, and for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 on each | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable; own checks 6 of 6 | SIGNOFF PASS for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 | run 037, `make signoff` |
+| Core clock | A 1176 ps, B 1136 ps at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF: A setup +12.7 ps at SS (`task3_valid` to `u_store.slot_passed[1]`), output +10.8 ps (`launch2_data[177]`); B +6.1 ps (`launch3_ready`), output +8.6 ps (`launch0_data[73]`) at 1136 ps | met in both modes at SS, TT and FF: setup +11.3 ps at SS (output `launch2_data[152]`), internal +14.9 ps | met: setup +10.3 ps at SS (output `launch2_data[179]` and input `launch1_ready`) | run 037 |
+| Hold, recovery, removal | no negative slack at any corner, both modes | met: hold +20.3 ps at SS, +20.9 ps at TT, +6.1 ps at FF; shift-mode removal from `presetn` +37.4 ps at FF; the same on B | hold +12.7 ps at SS, +18.2 ps at TT, +7.4 ps at FF; shift-mode removal from `rst_n` +47.1 ps and from `presetn` +44.7 ps at FF | the same (flavour swaps on setup paths only) | run 037 |
 | Share of instances touched | at most 4% over all rounds | B: 0.103% (102 threshold swaps in one round), goal `eco_touched_pct` passed | -- | 0.051% (50 threshold swaps in one round, none added, moved or sized) | run 037, goal `eco_touched_pct` |
-| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 (bench; goal passed in run 041); 7.000 on a three-group build (bench) | 5.000 | 5.000 | run 037, bench |
+| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 (bench; goal passed in run 042); 7.000 on a three-group build (bench) | 5.000 | 5.000 | run 037, bench |
 | Launch latency, resident task | at most 8 cycles | 6 in `test=workload`; 8 behind a staged task and 6 behind waiting first reads (`test=release_latency`); 8 with three bank groups behind a staged task and a full chunk (`test=three_group_latency`, 9 on the RTL of `d74bd28`) | 6 in `test=workload`; 9 behind a staged task and behind waiting first reads (the cases of `test=release_latency` on the RTL of `c85a819`) | the same RTL | run 037, bench; bench at this commit |
 | Free-list allocate and release | take effect in the next cycle: a released chunk or record serves a first beat presented in the next cycle | met: L + 4 after one, two and four launched tasks released in cycle L, A + 4 after a resident task without groups, B + 4 after a spilled one, B' + 4 behind a task waiting for staging room (`test=release_latency`) | missed on the RTL of `c85a819`: L + 5 and L + 7 for two and four releases, B + 5, B' + 80 | the same RTL | bench at this commit; the RTL of `c85a819` in the same bench |
 | Standard cells | planned 79,732 at the RTL freeze (first estimate about 50,000) | 79,732 in the synthesized netlist (10,790.0 um2), 19,117 flops; 99,319 placed besides fillers, taps and macros, 14,849.2 um2 | 77,691 in the synthesized netlist; 97,180 placed besides fillers, taps and macros, 14,576 um2 | the same count; 50 cells in a faster flavour | run 037 |
 | Macros | 22 | 22 | 22 | 22, frozen | run 037 |
 | Outline | 1.25:1 at 47% starting utilization | the same core and die, 47.34% at the start | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1, 63,839 um2) | frozen | run 037, `check_floorplan.py` |
 | Scan | 23 chains on clk, 1 on pclk | 24 chains, 19,099 scan flops; every chain flushes on both final netlists (0 failures) | 24 chains, 18,863 scan flops; every chain flushes on the final netlist (0 failures) | the same | run 037, `scan_shift.sh` |
-| Global routing | no overflow | 0 on M2 to M7 (1,541,515 um) | 0 on M2 to M7 (1,534,559 um) | frozen wires | run 037 |
-| Detailed routing | no violation | 0 after seven passes, 40 min 34 s at 14 threads, peak 44.5 GB; sign-off's router check clean | 0 after five passes, 1 h 23 min 32 s at 14 threads, peak 44.8 GB; sign-off's router check clean | no wire changed; router check clean | run 037 |
+| Global routing | no overflow | 0 on M2 to M7 (1,541,515 um, run 041) | 0 on M2 to M7 (1,534,559 um) | frozen wires | run 037 |
+| Detailed routing | no violation | 0 after seven passes, 40 min 34 s at 14 threads, peak 44.5 GB (run 041); sign-off's router check clean (run 042) | 0 after five passes, 1 h 23 min 32 s at 14 threads, peak 44.8 GB; sign-off's router check clean | no wire changed; router check clean | run 037 |
 | Static IR drop | at most 3% per rail, each SRAM 3 mW when active | A: VDD 2.16% (15.1 mV), VSS 1.40% at 158.9 mW; B: VDD 2.23%, VSS 1.43% at 162.1 mW | VDD 2.12% (14.9 mV), VSS 1.39% (9.7 mV) at 158.10 mW | VDD 2.19% (15.3 mV), VSS 1.42% (9.9 mV) at 161.22 mW (the workload at 1136 ps) | run 037 |
-| SLVT share of cells | at most 35% | A 0.73% (729 of 99,319), B 0.84% (831) | 0.59% (578 of 97,180) | 0.65% (628) | run 037, `slvt_share.py` |
+| SLVT share of cells | at most 35% | A 0.74% (732 of 99,319), B 0.84% (834) | 0.59% (578 of 97,180) | 0.65% (628) | run 037, `slvt_share.py` |
 | Four-state after reset | no unknown control output | pass on both (200 samples of 30 control outputs, 0 unknown) | pass (200 samples of 30 control outputs, 0 unknown) | pass | run 037, `four_state.sh` |
-| Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (B 56.8 ps) of the mean | **missed**: port registers up to 59.4 ps from the mean at SS (2 over on A, 6 on B); 49.5 ps at TT and 45.2 ps at FF (met); clock-pin slew at most 40.4 ps at TT (met) | slew at most 58.6 ps at TT; port registers within 39.4 ps at SS, 34.3 ps at TT, 33.9 ps at FF; `clk` mean insertion 334.7 ps at SS | the same tree, frozen | run 037 |
+| Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (B 56.8 ps) of the mean | met: port registers within 49.5 ps of the mean at SS (59.4 ps in run 041, before the ECO stage's clock swaps), 43.4 ps at TT and 42.0 ps at FF on both; clock-pin slew at most 40.4 ps at TT | slew at most 58.6 ps at TT; port registers within 39.4 ps at SS, 34.3 ps at TT, 33.9 ps at FF; `clk` mean insertion 334.7 ps at SS | the same tree, frozen | run 037 |
 | Slew and capacitance | Liberty's limits (0.32 ns) | met: worst 0.3033 ns at SS; capacitance 18.15 of 23.04 fF | worst 0.3034 ns at SS (a FIFO flop's scan input); capacitance 17.55 of 23.04 fF | the same | run 037 |
 | DRC, LVS | `signoff` | DRC clean (82,321 markers in the 16 rules that stock blocks break too, not judged), LVS clean, router check clean, on both | DRC clean (82,631 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean | the same | run 037 |
 | Hand-off views | built by make, never committed | not built for this RTL | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes; `make check-views` 0 findings | the same files; `make check-views-880` 0 findings | run 037 |
@@ -100,25 +98,17 @@ The table gives the targets against the measured results. The current RTL's colu
 
 ## Open
 
-- Port skew fails sign-off on both revisions (run 041): 59.4 ps at SS
-  against 58.8 ps (B 56.8 ps), with 2 (B 6) port registers over. The latest
-  registers hang from the payload-slot gate copy
-  `u_store.g_port[0].u_port.g_slot[3].u_gate.u_cell_copy7` on
-  `clknet_leaf_10_clk`, a leaf net of the gates' tree whose nine gates lie
-  on both sides of a macro; at run 040's global route that net read 28.9
-  ps above its placement estimate. The tree stage's move acts on buffers
-  whose loads all lie on one side of a macro, so it leaves such a leaf
-  alone, and the global-route clock ECO cannot size the copies past
-  ICGx5. On revision A's routed database a threshold swap of that copy
-  from LVT to SLVT, which changes no wire, read its registers 11.1 ps
-  earlier in the flow's own timing (runs/040_excerpts/late_copy_swap.txt).
-  The next build mends that leaf or the late copies and runs `make
-  signoff` again.
-- Run 041 was rebuilt from the tree stage on run 040's synthesis and
-  placement; no clean clone of `3b362bd` has run from synthesis.
+- Run 042 was rebuilt from the ECO stage on run 041's tree and routes and
+  run 040's synthesis and placement; no clean clone of the signed-off
+  commit has run from synthesis to sign-off.
+- The leaf nets of the gates' tree whose gates lie on both sides of a
+  macro stay as the tree builder lays them: the ECO stage's SLVT swap of
+  three gate copies brought run 042's port skew to 49.5 ps at SS, 7.3 ps
+  under revision B's 56.8 ps; a copy that is still late after its swap
+  stays so (the step reports it).
 - The global-route stage's rounds ended at +10.8 ps on their estimates
-  (run 041) against the +20 ps aim; revision B's setup at SS is +5.3 ps at
-  sign-off.
+  (run 041) against the +20 ps aim; revision B's setup at SS is +6.1 ps at
+  sign-off (run 042).
 - The launch-latency bound needs a free release entry for the task: with
   two launch ports held off, tasks for them fill all eight entries and a
   task for an idle core waits at the head (208 cycles in a review
