@@ -230,7 +230,7 @@ below. They are listed in the same form.
      - ``test=backpressure``: streams started on the other cores run to
        their end
    * - I2
-     - The synthesized netlist has 77,713 cells and 18,877 flops, 1.55 times
+     - The synthesized netlist has 77,691 standard cells and 18,877 flops, 1.55 times
        the plan's estimate of 50,000 cells and 13,200 flops.
      - minor
      - None. The credit FIFOs, the launch queue and per-stream state hold the

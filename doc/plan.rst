@@ -35,18 +35,18 @@ Write-combining buffer     2 ``fakeram7_64x256``, 128 beats (64 lines)
 Staging buffer             2 ``fakeram7_64x256``, 128 beats (64 lines)
 Task records               2 ``fakeregfile_128x64`` side by side, 128 x 128 bits
 Macros                     22, 18,022 um2 (18 and 15,213 um2 with three groups)
-Standard cells             79,732 and 10,790 um2 synthesized (RTL freeze)
+Standard cells             79,710 and 10,790 um2 synthesized (RTL freeze)
 Outline                    core 275.886 x 220.590 um, die 282.488 x 225.990 um
 Throughput                 one 128-byte task with 8 mesh groups every 5 cycles
 Launch latency             at most 8 cycles for a resident task (section 3.4)
 ========================== ======================================================
 
 The planned size is the synthesized netlist at the RTL freeze (commit
-``799f3fe``, synthesized in run 040): 79,732 standard cells (10,790 um2)
+``799f3fe``, synthesized in run 040): 79,710 standard cells (10,790 um2)
 and 19,117 flops with ``BANK_GROUPS`` = 4. The first estimate was about 50,000 cells and
 13,200 flops. Three bank groups give more cells, not fewer, so four are
 kept. The design is neither padded nor cut to meet a count. The outline was
-sized from the netlist of commit ``c85a819`` (77,713 cells, 10,580 um2) and
+sized from the netlist of commit ``c85a819`` (77,691 standard cells, 10,580 um2) and
 is kept (section 7.1). Section 5.1 compares the flops of each unit with the
 first estimate.
 

@@ -81,7 +81,7 @@ The table gives the targets against the measured results. The current RTL's colu
 | Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 (bench; goal passed in run 042); 7.000 on a three-group build (bench) | 5.000 | 5.000 | run 037, bench |
 | Launch latency, resident task | at most 8 cycles | 6 in `test=workload`; 8 behind a staged task and 6 behind waiting first reads (`test=release_latency`); 8 with three bank groups behind a staged task and a full chunk (`test=three_group_latency`, 9 on the RTL of `d74bd28`) | 6 in `test=workload`; 9 behind a staged task and behind waiting first reads (the cases of `test=release_latency` on the RTL of `c85a819`) | the same RTL | run 037, bench; bench at this commit |
 | Free-list allocate and release | take effect in the next cycle: a released chunk or record serves a first beat presented in the next cycle | met: L + 4 after one, two and four launched tasks released in cycle L, A + 4 after a resident task without groups, B + 4 after a spilled one, B' + 4 behind a task waiting for staging room (`test=release_latency`) | missed on the RTL of `c85a819`: L + 5 and L + 7 for two and four releases, B + 5, B' + 80 | the same RTL | bench at this commit; the RTL of `c85a819` in the same bench |
-| Standard cells | planned 79,732 at the RTL freeze (first estimate about 50,000) | 79,732 in the synthesized netlist (10,790.0 um2), 19,117 flops; 99,319 placed besides fillers, taps and macros, 14,849.2 um2 | 77,691 in the synthesized netlist; 97,180 placed besides fillers, taps and macros, 14,576 um2 | the same count; 50 cells in a faster flavour | run 037 |
+| Standard cells | planned 79,710 at the RTL freeze (first estimate about 50,000) | 79,710 in the synthesized netlist (10,790.0 um2; 79,732 with the 22 macros), 19,117 flops; 99,319 placed besides fillers, taps and macros, 14,849.2 um2 | 77,691 in the synthesized netlist; 97,180 placed besides fillers, taps and macros, 14,576 um2 | the same count; 50 cells in a faster flavour | run 037 |
 | Macros | 22 | 22 | 22 | 22, frozen | run 037 |
 | Outline | 1.25:1 at 47% starting utilization | the same core and die, 47.34% at the start | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1, 63,839 um2) | frozen | run 037, `check_floorplan.py` |
 | Scan | 23 chains on clk, 1 on pclk | 24 chains, 19,099 scan flops; every chain flushes on both final netlists (0 failures) | 24 chains, 18,863 scan flops; every chain flushes on the final netlist (0 failures) | the same | run 037, `scan_shift.sh` |
@@ -93,7 +93,7 @@ The table gives the targets against the measured results. The current RTL's colu
 | Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (B 56.8 ps) of the mean | met: port registers within 49.5 ps of the mean at SS (59.4 ps in run 041, before the ECO stage's clock swaps), 43.4 ps at TT and 42.0 ps at FF on both; clock-pin slew at most 40.4 ps at TT | slew at most 58.6 ps at TT; port registers within 39.4 ps at SS, 34.3 ps at TT, 33.9 ps at FF; `clk` mean insertion 334.7 ps at SS | the same tree, frozen | run 037 |
 | Slew and capacitance | Liberty's limits (0.32 ns) | met: worst 0.3033 ns at SS; capacitance 18.15 of 23.04 fF | worst 0.3034 ns at SS (a FIFO flop's scan input); capacitance 17.55 of 23.04 fF | the same | run 037 |
 | DRC, LVS | `signoff` | DRC clean (82,321 markers in the 16 rules that stock blocks break too, not judged), LVS clean, router check clean, on both | DRC clean (82,631 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean | the same | run 037 |
-| Hand-off views | built by make, never committed | not built for this RTL | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes; `make check-views` 0 findings | the same files; `make check-views-880` 0 findings | run 037 |
+| Hand-off views | built by make, never committed | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes for both revisions (run 042); `make check-views` and `make check-views-880` 0 findings | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes; `make check-views` 0 findings | the same files; `make check-views-880` 0 findings | run 037 |
 
 
 ## Open
@@ -129,22 +129,20 @@ The table gives the targets against the measured results. The current RTL's colu
   and the incremental global route stopped on larger setup repairs on a
   routed database (GRT-0703, run 033). The ECO stage and revision B's
   round therefore swap threshold flavours only, which changes no wire.
-- The clock tree misses two of its aims (not limits): the mean `clk`
-  insertion delay is 334.7 ps at SS (aim about 300 ps), and the clock-pin
-  slew reaches 58.6 ps at TT (aim 50 ps, limit 60 ps) at
-  `u_store.g_bank[3].read_q` (run 037).
+- The mean `clk` insertion delay is 345.6 ps at SS (run 042), above the
+  tree's aim of about 300 ps.
 - Tree-stage gate sizing leaves copies up to 32.4 ps from the free-tree
   mean, since copies held at their slew floor are not sized down (run 037,
   as in run 032).
 - `launch2_data`: the launch outputs leave the FIFO through a 5-to-1
   read multiplexer, not a register; they set revision A's least margin
-  (output setup +11.3 ps, run 037). An output register would add a cycle
+  (output setup +10.8 ps at `launch2_data[177]`, run 042). An output register would add a cycle
   of latency (6 to 7, within 8).
 - Input hold rests on the environment's driver: with an ideal edge, as the
-  timing models see an input, hold from `task0_data[92]` reads -4.05 ps at
-  SS in the model's session, against +12.7 ps at sign-off with the
-  `BUFx4_ASAP7_75t_R` driver (run 037). The chip must time input hold
-  against the models with its own drivers.
+  timing models see an input, the SS model's session reads a least hold
+  slack of -6.97 ps on run 042's databases, against at least +20.3 ps on
+  every input at sign-off with the `BUFx4_ASAP7_75t_R` driver. The chip
+  must time input hold against the models with its own drivers.
 - OpenSTA's fanout count crashed the global-route stage (run 029), so the
   stage's rounds do not judge fanout; repair_design still repairs it.
 - The fast-corner Liberty of the kit's SIMPLE RVT cells has arcs that the
