@@ -22,7 +22,10 @@ applicable, and for ``athabasca-880`` on revision B's at 1136 ps, with 29
 passed and 5 not applicable. The project's six own checks passed on each.
 Run 042 rebuilt the ECO stage and the stages after it. Its synthesis and
 placement are those of run 040, and its clock tree and routes those of run
-041, built from the same input files. Release 1.0 (run 037, RTL of commit
+041, built from the same input files. Run 043, a clean clone of commit ``be2d309`` built
+from synthesis, signed off both revisions again with a detailed route that
+differs slightly, and its figures are in runs/043_release_build.rst.
+Release 1.0 (run 037, RTL of commit
 ``c85a819``) is recorded in runs/037_release.rst, and its RTL missed the
 release-timing and launch-latency rules.
 

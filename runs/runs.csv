@@ -57,3 +57,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 041,release_build,whole sign-off revision B (3b362bd; SIGNOFF FAIL 28 passed; clocks failed: port skew 59.4 ps against 56.8),5.3,0.0,6.1,0,0,14849.2
 042,eco_clock_swaps,whole sign-off revision A (797465f from the ECO stage on run 041's routes; SIGNOFF PASS 28 passed; port skew 49.5 ps),10.8,0.0,6.1,0,0,14849.2
 042,eco_clock_swaps,whole sign-off revision B (797465f; SIGNOFF PASS 29 passed; port skew 49.5 ps against 56.8),6.1,0.0,6.1,0,0,14849.2
+043,release_build,whole sign-off revision A (clean clone of be2d309; SIGNOFF PASS 28 passed; port skew 49.8 ps),8.4,0.0,6.2,0,0,14849.2
+043,release_build,whole sign-off revision B (clean clone of be2d309; SIGNOFF PASS 29 passed; port skew 49.8 ps against 56.8),5.9,0.0,6.2,0,0,14849.2

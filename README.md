@@ -11,7 +11,7 @@ ASAP7 block, `athabasca`, with 22 SRAM macros, signed off at 850 MHz
 (revision A) and at 880 MHz by timing ECO on revision A's routed database
 (revision B).
 
-![Revision A of the current RTL, routed in run 041 with the ECO swaps of run 042 (SIGNOFF PASS)](runs/042_excerpts/routed.png)
+![Revision A of the current RTL, routed in run 043 (SIGNOFF PASS)](runs/043_excerpts/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -20,23 +20,26 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Both revisions of the current RTL give SIGNOFF PASS (run 042).** The RTL
+**Both revisions of the current RTL give SIGNOFF PASS (run 043).** The RTL
 is frozen at commit `799f3fe` (specification, section 7.1).
 
-Run 042 (record runs/042_eco_clock_swaps.rst) built commit `797465f` and
-ran `SIGNOFF_JOBS=7 make -j2 signoff`: SIGNOFF PASS for `athabasca` at
-1176 ps (28 passed) and for `athabasca-880` at 1136 ps (29 passed), with
-the project's own checks passing 6 of 6 on both. runs/signoff.csv holds
-its recorded figures. Its synthesis and placement are those of run 040, a
-clean clone of commit `9d9b480`, and its tree and routes those of run 041
-(commit `3b362bd`); the inputs of those stages are the same files at
-`797465f`, and make rebuilt only the ECO stage and what follows. The ECO
-stage now swaps the clock drivers of registers that arrive late to SLVT,
-which keeps every wire: three payload-slot gate copies, which left run
-041 at 59.4 ps of port skew (limit 58.8 ps, B 56.8 ps), moved it to
-49.5 ps. Commit `be2d309` changes the ECO stage's hold pass in a way that
-no cell of this design reaches (record, Change), and the commits after it
-change run records and documents.
+Run 043 (record runs/043_release_build.rst) was `make gds` then
+`SIGNOFF_JOBS=7 make -j2 signoff` in a clean clone of commit `be2d309`
+with an empty build folder, from 10:06 to 13:13 UTC (3 h 7 min). It gave
+SIGNOFF PASS for `athabasca` at 1176 ps (28 passed) and for
+`athabasca-880` at 1136 ps (29 passed), with the project's own checks
+passing 6 of 6 on both. runs/signoff.csv holds its recorded figures. The
+commits after `be2d309` change run records and documents only.
+
+Run 042 (record runs/042_eco_clock_swaps.rst), at commit `797465f`, had
+first signed off both revisions on run 041's routed database, rebuilt from
+the ECO stage. The ECO stage now swaps the clock drivers of registers that
+arrive late to SLVT, which keeps every wire: three payload-slot gate
+copies, which left run 041 at 59.4 ps of port skew (limit 58.8 ps, B 56.8
+ps), moved it to 49.5 ps (run 042) and 49.8 ps (run 043). The detailed
+router at 14 threads does not repeat to the byte: run 043's route has
+1,346,345 um of wire against run 041's 1,346,333 um, on the same global
+route.
 
 Release 1.0, one `make signoff` from a clean clone of commit `d48f5c1`
 (run 037), signed off both revisions of the RTL of commit `c85a819`, with
@@ -70,45 +73,44 @@ limit (0.3252 ns), which the global-route stage now repairs (commit
 `dc8530e`, run 036). Runs 032 to 034 signed off both revisions on a kept
 build folder with an earlier flow that routed twice.
 
-The table gives the targets against the measured results. The current RTL's column gives run 042 (commit `797465f` from the ECO stage, on run 041's routed database and run 040's synthesis and placement, both revisions) and the bench at this commit; release 1.0's columns give run 037 at commit `d48f5c1` (RTL of `c85a819`) unless a row names another run.
+The table gives the targets against the measured results. The current RTL's column gives run 043 (a clean clone of commit `be2d309`, both revisions) and the bench at this commit; release 1.0's columns give run 037 at commit `d48f5c1` (RTL of `c85a819`) unless a row names another run.
 
-| Target | Limit | Current RTL, run 042 | Release 1.0, revision A | Release 1.0, revision B | Source |
+| Target | Limit | Current RTL, run 043 | Release 1.0, revision A | Release 1.0, revision B | Source |
 |---|---|---|---|---|---|
 | Sign-off | `signoff`, SIGNOFF PASS | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable, and for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 on each | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable; own checks 6 of 6 | SIGNOFF PASS for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 | run 037, `make signoff` |
-| Core clock | A 1176 ps, B 1136 ps at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF: A setup +12.7 ps at SS (`task3_valid` to `u_store.slot_passed[1]`), output +10.8 ps (`launch2_data[177]`); B +6.1 ps (`launch3_ready`), output +8.6 ps (`launch0_data[73]`) at 1136 ps | met in both modes at SS, TT and FF: setup +11.3 ps at SS (output `launch2_data[152]`), internal +14.9 ps | met: setup +10.3 ps at SS (output `launch2_data[179]` and input `launch1_ready`) | run 037 |
-| Hold, recovery, removal | no negative slack at any corner, both modes | met: hold +20.3 ps at SS, +20.9 ps at TT, +6.1 ps at FF; shift-mode removal from `presetn` +37.4 ps at FF; the same on B | hold +12.7 ps at SS, +18.2 ps at TT, +7.4 ps at FF; shift-mode removal from `rst_n` +47.1 ps and from `presetn` +44.7 ps at FF | the same (flavour swaps on setup paths only) | run 037 |
-| Share of instances touched | at most 4% over all rounds | B: 0.103% (102 threshold swaps in one round), goal `eco_touched_pct` passed | -- | 0.051% (50 threshold swaps in one round, none added, moved or sized) | run 037, goal `eco_touched_pct` |
-| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 (bench; goal passed in run 042); 7.000 on a three-group build (bench) | 5.000 | 5.000 | run 037, bench |
+| Core clock | A 1176 ps, B 1136 ps at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF: A setup +8.4 ps at SS (`task3_valid` to `u_spill.order_single[36]`), output +16.0 ps (`launch2_data[177]`); B +5.9 ps (`launch3_ready`), output +12.4 ps (`launch2_data[244]`) at 1136 ps | met in both modes at SS, TT and FF: setup +11.3 ps at SS (output `launch2_data[152]`), internal +14.9 ps | met: setup +10.3 ps at SS (output `launch2_data[179]` and input `launch1_ready`) | run 037 |
+| Hold, recovery, removal | no negative slack at any corner, both modes | met: hold +20.2 ps at SS, +20.1 ps at TT, +6.2 ps at FF; shift-mode removal from `presetn` +37.5 ps at FF; the same on B | hold +12.7 ps at SS, +18.2 ps at TT, +7.4 ps at FF; shift-mode removal from `rst_n` +47.1 ps and from `presetn` +44.7 ps at FF | the same (flavour swaps on setup paths only) | run 037 |
+| Share of instances touched | at most 4% over all rounds | B: 0.100% (99 threshold swaps in one round), goal `eco_touched_pct` passed | -- | 0.051% (50 threshold swaps in one round, none added, moved or sized) | run 037, goal `eco_touched_pct` |
+| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 (bench; goal passed in run 043); 7.000 on a three-group build (bench) | 5.000 | 5.000 | run 037, bench |
 | Launch latency, resident task | at most 8 cycles | 6 in `test=workload`; 8 behind a staged task and 6 behind waiting first reads (`test=release_latency`); 8 with three bank groups behind a staged task and a full chunk (`test=three_group_latency`, 9 on the RTL of `d74bd28`) | 6 in `test=workload`; 9 behind a staged task and behind waiting first reads (the cases of `test=release_latency` on the RTL of `c85a819`) | the same RTL | run 037, bench; bench at this commit |
 | Free-list allocate and release | take effect in the next cycle: a released chunk or record serves a first beat presented in the next cycle | met: L + 4 after one, two and four launched tasks released in cycle L, A + 4 after a resident task without groups, B + 4 after a spilled one, B' + 4 behind a task waiting for staging room (`test=release_latency`) | missed on the RTL of `c85a819`: L + 5 and L + 7 for two and four releases, B + 5, B' + 80 | the same RTL | bench at this commit; the RTL of `c85a819` in the same bench |
 | Standard cells | planned 79,710 at the RTL freeze (first estimate about 50,000) | 79,710 in the synthesized netlist (10,790.0 um2; 79,732 with the 22 macros), 19,117 flops; 99,319 placed besides fillers, taps and macros, 14,849.2 um2 | 77,691 in the synthesized netlist; 97,180 placed besides fillers, taps and macros, 14,576 um2 | the same count; 50 cells in a faster flavour | run 037 |
 | Macros | 22 | 22 | 22 | 22, frozen | run 037 |
 | Outline | 1.25:1 at 47% starting utilization | the same core and die, 47.34% at the start | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1, 63,839 um2) | frozen | run 037, `check_floorplan.py` |
 | Scan | 23 chains on clk, 1 on pclk | 24 chains, 19,099 scan flops; every chain flushes on both final netlists (0 failures) | 24 chains, 18,863 scan flops; every chain flushes on the final netlist (0 failures) | the same | run 037, `scan_shift.sh` |
-| Global routing | no overflow | 0 on M2 to M7 (1,541,515 um, run 041) | 0 on M2 to M7 (1,534,559 um) | frozen wires | run 037 |
-| Detailed routing | no violation | 0 after seven passes, 40 min 34 s at 14 threads, peak 44.5 GB (run 041); sign-off's router check clean (run 042) | 0 after five passes, 1 h 23 min 32 s at 14 threads, peak 44.8 GB; sign-off's router check clean | no wire changed; router check clean | run 037 |
+| Global routing | no overflow | 0 on M2 to M7 (1,541,515 um) | 0 on M2 to M7 (1,534,559 um) | frozen wires | run 037 |
+| Detailed routing | no violation | 0 after seven passes, 37 min 26 s at 14 threads, peak 44.8 GB; sign-off's router check clean | 0 after five passes, 1 h 23 min 32 s at 14 threads, peak 44.8 GB; sign-off's router check clean | no wire changed; router check clean | run 037 |
 | Static IR drop | at most 3% per rail, each SRAM 3 mW when active | A: VDD 2.16% (15.1 mV), VSS 1.40% at 158.9 mW; B: VDD 2.23%, VSS 1.43% at 162.1 mW | VDD 2.12% (14.9 mV), VSS 1.39% (9.7 mV) at 158.10 mW | VDD 2.19% (15.3 mV), VSS 1.42% (9.9 mV) at 161.22 mW (the workload at 1136 ps) | run 037 |
-| SLVT share of cells | at most 35% | A 0.74% (732 of 99,319), B 0.84% (834) | 0.59% (578 of 97,180) | 0.65% (628) | run 037, `slvt_share.py` |
+| SLVT share of cells | at most 35% | A 0.74% (731 of 99,319), B 0.84% (830) | 0.59% (578 of 97,180) | 0.65% (628) | run 037, `slvt_share.py` |
 | Four-state after reset | no unknown control output | pass on both (200 samples of 30 control outputs, 0 unknown) | pass (200 samples of 30 control outputs, 0 unknown) | pass | run 037, `four_state.sh` |
-| Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (B 56.8 ps) of the mean | met: port registers within 49.5 ps of the mean at SS (59.4 ps in run 041, before the ECO stage's clock swaps), 43.4 ps at TT and 42.0 ps at FF on both; clock-pin slew at most 40.4 ps at TT | slew at most 58.6 ps at TT; port registers within 39.4 ps at SS, 34.3 ps at TT, 33.9 ps at FF; `clk` mean insertion 334.7 ps at SS | the same tree, frozen | run 037 |
-| Slew and capacitance | Liberty's limits (0.32 ns) | met: worst 0.3033 ns at SS; capacitance 18.15 of 23.04 fF | worst 0.3034 ns at SS (a FIFO flop's scan input); capacitance 17.55 of 23.04 fF | the same | run 037 |
-| DRC, LVS | `signoff` | DRC clean (82,321 markers in the 16 rules that stock blocks break too, not judged), LVS clean, router check clean, on both | DRC clean (82,631 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean | the same | run 037 |
-| Hand-off views | built by make, never committed | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes for both revisions (run 042); `make check-views` and `make check-views-880` 0 findings | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes; `make check-views` 0 findings | the same files; `make check-views-880` 0 findings | run 037 |
+| Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (B 56.8 ps) of the mean | met: port registers within 49.8 ps of the mean at SS (59.4 ps in run 041, before the ECO stage's clock swaps), 43.9 ps at TT and 42.6 ps at FF on both; clock-pin slew at most 40.0 ps at TT | slew at most 58.6 ps at TT; port registers within 39.4 ps at SS, 34.3 ps at TT, 33.9 ps at FF; `clk` mean insertion 334.7 ps at SS | the same tree, frozen | run 037 |
+| Slew and capacitance | Liberty's limits (0.32 ns) | met: worst 0.3034 ns at SS; capacitance 18.18 of 23.04 fF | worst 0.3034 ns at SS (a FIFO flop's scan input); capacitance 17.55 of 23.04 fF | the same | run 037 |
+| DRC, LVS | `signoff` | DRC clean (82,160 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean, on both | DRC clean (82,631 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean | the same | run 037 |
+| Hand-off views | built by make, never committed | built from run 042's databases for both revisions; `make check-views` and `make check-views-880` 0 findings (not built from run 043's) | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes; `make check-views` 0 findings | the same files; `make check-views-880` 0 findings | run 037 |
 
 
 ## Open
 
-- Run 042 was rebuilt from the ECO stage on run 041's tree and routes and
-  run 040's synthesis and placement; no clean clone of the signed-off
-  commit has run from synthesis to sign-off.
 - The leaf nets of the gates' tree whose gates lie on both sides of a
   macro stay as the tree builder lays them: the ECO stage's SLVT swap of
-  three gate copies brought run 042's port skew to 49.5 ps at SS, 7.3 ps
+  three gate copies brought port skew to 49.8 ps at SS (run 043), 7.0 ps
   under revision B's 56.8 ps; a copy that is still late after its swap
   stays so (the step reports it).
 - The global-route stage's rounds ended at +10.8 ps on their estimates
-  (run 041) against the +20 ps aim; revision B's setup at SS is +6.1 ps at
-  sign-off (run 042).
+  (run 043) against the +20 ps aim; revision B's setup at SS is +5.9 ps at
+  sign-off (run 043).
+- The hand-off views were built from run 042's databases, not from run
+  043's, whose detailed route differs slightly.
 - The launch-latency bound needs a free release entry for the task: with
   two launch ports held off, tasks for them fill all eight entries and a
   task for an idle core waits at the head (208 cycles in a review
@@ -135,8 +137,8 @@ The table gives the targets against the measured results. The current RTL's colu
   mean, since copies held at their slew floor are not sized down (run 037,
   as in run 032).
 - `launch2_data`: the launch outputs leave the FIFO through a 5-to-1
-  read multiplexer, not a register; they set revision A's least margin
-  (output setup +10.8 ps at `launch2_data[177]`, run 042). An output register would add a cycle
+  read multiplexer, not a register; their output setup at SS is +16.0 ps
+  on revision A and +12.4 ps on revision B (run 043). An output register would add a cycle
   of latency (6 to 7, within 8).
 - Input hold rests on the environment's driver: with an ideal edge, as the
   timing models see an input, the SS model's session reads a least hold
