@@ -1439,6 +1439,99 @@ class test_library extends register_agent;
     verdict("latency_behind_staged", setup && tasks[resident].started[2] && latency <= 8, figures);
   endtask
 
+  // Resident one-beat tasks X, Y and Z on ports 1 up are presented together
+  // two cycles ahead of the last R beat of staged task S on port 0. S takes
+  // the first cores of a fresh dealing chain and each resident the next idle
+  // core. X and Y are accepted in R + 2 and R + 3. Z's beat waits for a chunk
+  // write slot while the first reads of X and Y go ahead, so it is accepted a
+  // few cycles after Y's.
+  static task automatic latency_residents_behind_staged(string name, int staged_groups, int count);
+    string  letters [3] = '{"X", "Y", "Z"};
+    int     staged;
+    int     residents [$];
+    longint first_beat;
+    longint read_done;
+    longint limit;
+    bit     started;
+    bit     met;
+    bit     setup;
+    string  figures;
+
+    // Each resident needs one chunk and finds one in use for every resident
+    // ahead of it, so a watermark equal to their count keeps them all
+    // resident. S needs four chunks and spills under it.
+    reg_write(REG_WATERMARK, count);
+    reg_write(REG_CTRL, 32'h1);
+    set_ready(READY_ALWAYS);
+    b_delay_low = 4;
+    b_delay_high = 4;
+    r_delay_low = 20;
+    r_delay_high = 20;
+    setup = epoch_serials.size() == 0;
+
+    staged = new_task(0, 15, staged_groups, 0);
+    limit = cycle + 600;
+    while (cycle < limit && !r_accept_now)
+      mid_cycle();
+    first_beat = cycle;
+
+    // Sixteen R beats back to back, the last in cycle first_beat + 15
+    for (int i = 0; i < count; i++) begin
+      int serial;
+      present_at(i + 1, 0, 1, first_beat + 13, serial);
+      residents.push_back(serial);
+    end
+
+    limit = cycle + 200;
+    started = 0;
+    while (cycle < limit && !started) begin
+      @(clock_tick);
+      started = 1;
+      foreach (residents[i])
+        started &= tasks[residents[i]].started[staged_groups + i];
+    end
+    finish_epoch();
+
+    // Case as it arose
+    read_done = tasks[staged].t_read_done;
+    setup &= tasks[staged].spilled && read_done >= 0 && tasks[staged].start_core == 0;
+    foreach (residents[i]) begin
+      int serial;
+      serial = residents[i];
+      setup &= tasks[serial].complete && !tasks[serial].spilled && tasks[serial].start_core == staged_groups + i;
+      if (i < 2)
+        setup &= tasks[serial].t_complete == read_done + 2 + i;
+      else
+        setup &= tasks[serial].t_complete > tasks[residents[i - 1]].t_complete;
+    end
+
+    // Latency of each resident
+    met = 1;
+    figures = $sformatf("last R beat of S in cycle R = %0d", read_done);
+    foreach (residents[i]) begin
+      int serial;
+      int core;
+      int latency;
+      serial = residents[i];
+      core = staged_groups + i;
+      if (tasks[serial].started[core]) begin
+        latency = int'(tasks[serial].t_start[core] - tasks[serial].t_complete);
+        met &= latency <= 8;
+        figures = {figures, $sformatf("; %s last beat in R + %0d, first transfer on launch%0d in R + %0d, latency %0d cycles",
+                                      letters[i], tasks[serial].t_complete - read_done, core,
+                                      tasks[serial].t_start[core] - read_done, latency)};
+      end else begin
+        met = 0;
+        figures = {figures, $sformatf("; %s last beat in R + %0d, never launched on launch%0d",
+                                      letters[i], tasks[serial].t_complete - read_done, core)};
+      end
+    end
+    figures = {figures, " (at most 8)"};
+    if (!setup)
+      figures = {"setup not reached: ", figures};
+    verdict(name, setup && met, figures);
+  endtask
+
   // One-beat task N dealt to idle core 0 while the waiting first reads of an
   // earlier four-core task M come up at bank group 0 together. Launch ports 1
   // to 3 are held with the last five transfers of L in their FIFOs, so M's
@@ -1525,6 +1618,10 @@ class test_library extends register_agent;
     release_behind_staging_wait();
     next_case();
     latency_behind_staged();
+    next_case();
+    latency_residents_behind_staged("latency_two_behind_staged", 2, 2);
+    next_case();
+    latency_residents_behind_staged("latency_three_behind_staged", 1, 3);
     next_case();
     latency_behind_waiting_streams();
   endtask
