@@ -309,9 +309,12 @@ L1 and L2. They are listed in the same form.
        the launch queue goes through the record SRAM and launches 9 cycles
        after its last beat.
      - serious
-     - The launch head keeps a copy of the latest resident record and loads
-       a queued resident task from it.
-     - ``test=release_latency``, case ``latency_behind_staged`` (8 cycles)
+     - The launch head keeps copies of the records of the two latest
+       resident tasks and loads a queued resident task from its copy, also
+       when a second resident task enters the queue in the next cycle.
+     - ``test=release_latency``, cases ``latency_behind_staged``,
+       ``latency_two_behind_staged`` and ``latency_three_behind_staged``
+       (8 cycles)
    * - F5
      - Three waiting first reads of an earlier task kept a bank group ahead
        of the head read, which then launched 9 cycles after its last beat.
@@ -339,6 +342,6 @@ L1 and L2. They are listed in the same form.
      - serious, for the fallback
      - With three groups the slot rule holds back a full chunk, unless its
        slot is forced, while a resident task completes or the launch
-       queue's head entry is the copied record (specification, section 3.4).
+       queue's head entry is a copied record (specification, section 3.4).
        The latency in this case is 8 cycles.
      - ``test=three_group_latency`` on a ``BANK_GROUPS`` = 3 build

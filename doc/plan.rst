@@ -274,7 +274,9 @@ Cycle  Step
 
 The expander takes a task entered in cycle 1 from the bypass of the record
 write, or, when tasks are ahead of it in the queue, from its copy of the
-latest resident record, never from the record SRAM. The head's first read
+record, never from the record SRAM. It keeps copies of the records of the two
+latest resident tasks, which covers every task loaded within this budget,
+since at most one resident task enters the queue in a cycle. The head's first read
 goes ahead of every stream at its group and only a chunk write can hold it,
 and none is granted for the cycle of that read. The two spare cycles cover a
 task that reaches the head behind one that is leaving it, such as a staged
@@ -282,7 +284,7 @@ task that has just entered the queue. With three groups the first read also
 issues in cycle 2 and valid rises in cycle 6. A full chunk there writes its
 beat 3 in the group of beat 0 two cycles after its slot, so such a slot is
 not granted, unless it is forced, while a resident task completes or the
-queue's head entry is the task whose record the expander has copied. A
+queue's head entry is a task whose record the expander has copied. A
 forced slot comes only after five cycles without a chunk write, later than
 any first read within this budget.
 

@@ -111,6 +111,8 @@ module launch_expander
   logic [6:0]                    queue_record;
   logic                          queue_pop;
   logic                          queue_copied;
+  logic                          queue_copy_slot;
+  logic                          copy_slot;
   logic                          copy_load;
   logic                          head_valid;
   head_task_t                    head;
@@ -195,17 +197,19 @@ module launch_expander
   // ==========================================================================
 
   launch_queue u_queue (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .first_push    (lq_resident_push),
-    .first_bypass  (resident_bypass),
-    .first_record  (lq_resident_record),
-    .second_push   (lq_staged_push),
-    .second_record (lq_staged_record),
-    .pop           (queue_pop),
-    .empty         (queue_empty),
-    .head_record   (queue_record),
-    .head_copied   (queue_copied)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .first_push     (lq_resident_push),
+    .first_bypass   (resident_bypass),
+    .first_record   (lq_resident_record),
+    .second_push    (lq_staged_push),
+    .second_record  (lq_staged_record),
+    .pop            (queue_pop),
+    .empty          (queue_empty),
+    .head_record    (queue_record),
+    .head_copied    (queue_copied),
+    .head_copy_slot (queue_copy_slot),
+    .copy_slot      (copy_slot)
   );
 
   assign lq_head_copied = queue_copied;
@@ -222,6 +226,8 @@ module launch_expander
     .queue_empty         (queue_empty),
     .queue_record        (queue_record),
     .queue_copied        (queue_copied),
+    .queue_copy_slot     (queue_copy_slot),
+    .copy_slot           (copy_slot),
     .queue_pop           (queue_pop),
     .copy_load           (copy_load),
     .spill_request       (rec_rd_req),

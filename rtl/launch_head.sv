@@ -21,6 +21,8 @@ module launch_head
   input  logic                    queue_empty,
   input  logic [6:0]              queue_record,
   input  logic                    queue_copied,
+  input  logic                    queue_copy_slot,
+  input  logic                    copy_slot,
   output logic                    queue_pop,
   output logic                    copy_load,
 
@@ -53,9 +55,9 @@ module launch_head
   logic [6:0] direct_record;
   logic [RECORD_WIDTH-1:0] direct_data;
   logic [RECORD_WIDTH-1:0] copy_data;
-  logic [3:0] copy_beats;
-  logic [7:0] copy_groups;
-  logic [31:0] copy_chunks;
+  logic [1:0][3:0] copy_beats;
+  logic [1:0][7:0] copy_groups;
+  logic [1:0][31:0] copy_chunks;
   logic [1:0] deal_point;
   head_task_t load_task;
   logic [3:0] load_beats;
@@ -134,17 +136,19 @@ module launch_head
   // Resident record copy
   // ==========================================================================
 
-  // Every resident push is copied. A task queued behind others then reaches
-  // the head from the copy, a cycle before a record file read would.
+  // Every resident push is copied into the slot that the queue names. A task
+  // queued behind others then reaches the head from its copy, a cycle before
+  // a record file read would.
   always_ff @(posedge clk) begin
     if (resident_push) begin
-      copy_beats  <= resident_data[REC_BEATS_LSB +: 4];
-      copy_groups <= resident_data[REC_GROUPS_LSB +: 8];
-      copy_chunks <= resident_data[REC_CHUNK0_LSB +: 32];
+      copy_beats[copy_slot]  <= resident_data[REC_BEATS_LSB +: 4];
+      copy_groups[copy_slot] <= resident_data[REC_GROUPS_LSB +: 8];
+      copy_chunks[copy_slot] <= resident_data[REC_CHUNK0_LSB +: 32];
     end
   end
 
-  assign copy_data = pack_record(copy_beats, copy_groups, 1'b0, copy_chunks, '0);
+  assign copy_data = pack_record(copy_beats[queue_copy_slot], copy_groups[queue_copy_slot], 1'b0,
+                                 copy_chunks[queue_copy_slot], '0);
 
   // ==========================================================================
   // Dealing

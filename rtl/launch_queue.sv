@@ -13,7 +13,9 @@ module launch_queue (
   input  logic       pop,
   output logic       empty,
   output logic [6:0] head_record,
-  output logic       head_copied
+  output logic       head_copied,
+  output logic       head_copy_slot,
+  output logic       copy_slot
 );
 
   logic [127:0][6:0] entries;
@@ -22,8 +24,9 @@ module launch_queue (
   logic [6:0]        read_pointer;
   logic [7:0]        count;
   logic [1:0]        push_count;
-  logic [6:0]        copy_pointer;
-  logic              copy_valid;
+  logic [1:0][6:0]   copy_pointer;
+  logic [1:0]        copy_valid;
+  logic [1:0]        copy_match;
 
   assign following_pointer = write_pointer + 7'd1;
   assign push_count        = {1'b0, first_push} + {1'b0, second_push};
@@ -67,27 +70,42 @@ module launch_queue (
   assign empty       = (count == 8'd0);
   assign head_record = entries[read_pointer];
 
-  // Copied entry
-  // The head keeps a copy of the record of the latest resident task written
-  // here. The entry is marked by its pointer, so the compare uses registers
-  // only.
+  // Copied entries
+  // The head keeps copies of the records of the two latest resident tasks
+  // written here, in two slots taken in turn. A task within the latency bound
+  // is loaded at most two cycles after its push, when only one later push
+  // can have taken the other slot. Each entry is marked by its pointer, so
+  // the compares use registers only.
   always_ff @(posedge clk) begin
     if (first_push) begin
-      copy_pointer <= write_pointer;
+      copy_pointer[copy_slot] <= write_pointer;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copy_valid <= 1'b0;
-    end else if (first_push && !first_bypass) begin
-      copy_valid <= 1'b1;
-    end else if (pop && head_copied) begin
-      copy_valid <= 1'b0;
+      copy_slot  <= 1'b0;
+      copy_valid <= '0;
+    end else begin
+      if (first_push) begin
+        copy_slot <= !copy_slot;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (first_push && copy_slot == 1'(s)) begin
+          copy_valid[s] <= !first_bypass;
+        end else if (pop && copy_match[s]) begin
+          copy_valid[s] <= 1'b0;
+        end
+      end
     end
   end
 
-  assign head_copied = copy_valid && (read_pointer == copy_pointer);
+  for (genvar s = 0; s < 2; s++) begin : g_copy
+    assign copy_match[s] = copy_valid[s] && (read_pointer == copy_pointer[s]);
+  end
+
+  assign head_copied    = |copy_match;
+  assign head_copy_slot = copy_match[1];
 
   // One entry per record, so the queue never holds more than 128
   always_ff @(posedge clk) begin
@@ -95,7 +113,8 @@ module launch_queue (
       assert (count + {6'd0, push_count} - {7'd0, pop || first_bypass} <= 8'd128);
       assert (!(pop && empty));
       assert (!(first_bypass && !(first_push && empty && !pop)));
-      assert (!(copy_valid && empty));
+      assert (!((|copy_valid) && empty));
+      assert (!(&copy_match));
     end
   end
 
