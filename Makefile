@@ -64,7 +64,10 @@ $(eval $(call input_sum,cts,$(FLOW_SCRIPTS)/cts.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,shift_repair,$(FLOW_SCRIPTS)/shift_repair.tcl $(STAGE_DEPS) $(SHIFT_SDC)))
 $(eval $(call input_sum,global_route,$(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/clock_eco.tcl $(TIMED_DEPS)))
 $(eval $(call input_sum,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl $(TIMED_DEPS)))
-$(eval $(call input_sum,eco,$(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/final_swaps.tcl $(TIMED_DEPS)))
+# Revision B keeps revision A's clock tree, so the ECO stage's clock swaps
+# work to revision B's clk period
+ECO_SKEW_PERIODS := clk $(shell sed -n 's/^set period_b //p' flow/sdc/$(DESIGN)_880_func.sdc)
+$(eval $(call input_sum,eco,$(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/final_swaps.tcl $(TIMED_DEPS),ECO_SWAP_SKEW_PERIODS=$(ECO_SKEW_PERIODS)))
 $(eval $(call input_sum,extract,$(FLOW_SCRIPTS)/extract.tcl $(STAGE_DEPS)))
 $(eval $(call input_sum,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/final_swaps.tcl $(TIMED_DEPS)))
 
@@ -178,7 +181,7 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb $(SUMS)/extract.sum
 
 $(BUILD_DIR)/5_3_eco_swaps.txt: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef $(SUMS)/eco.sum
 	$(ROUTE_ENV) ECO_DB=$(BUILD_DIR)/5_2_route.odb ECO_SPEF=$(BUILD_DIR)/5_2_route.spef ECO_OUT=$(BUILD_DIR)/5_3_eco \
-	  $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco_swap.log $(FLOW_SCRIPTS)/eco_swap.tcl
+	  ECO_SWAP_SKEW_PERIODS="$(ECO_SKEW_PERIODS)" $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco_swap.log $(FLOW_SCRIPTS)/eco_swap.tcl
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco_swaps.txt
 	$(STAGE_ENV) SWAP_IN=$(BUILD_DIR)/5_2_route.odb SWAP_LIST=$< SWAP_OUT=$(BUILD_DIR)/5_3_eco \

@@ -86,21 +86,24 @@ proc is_boundary_cell {cell} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock skew: faster flavours for the drivers of late registers
+# Clock skew: faster flavours up the clock paths of late registers
 # ----------------------------------------------------------------------------
 # Sign-off holds every register on a port path within 5% of the period of
-# its clock's mean arrival, at each corner. Its slow corner binds: on run
-# 041's revision A, six slot registers behind three gate copies, each on a
-# leaf of the gates' tree whose gates lie on both sides of a macro, read
-# 58.5 to 59.4 ps after the mean against 58.8 ps (56.8 ps at 880 MHz). The routed wires stay, so the
-# cell that drives the clock pin of each register that arrives later than
-# the mean by more than the limit less ECO_SWAP_SKEW_GUARD ps goes to SLVT: an
-# ICG copy of 2 registers then read 11.1 ps earlier (run 041 probe). The
-# arrivals are this session's, at the slow corner, with every register of
-# the clock in the mean (sign-off counts only those on port paths), and
-# read a few ps more than sign-off's spread (run 041: 64.2 against 59.4
-# ps for the latest register). Drivers already in SLVT stay.
-set skew_guard [eco_setting ECO_SWAP_SKEW_GUARD 10]
+# its clock's mean arrival, at each corner, and its slow corner binds. The
+# routed wires stay, so for each register that arrives later than the mean
+# by more than the limit less ECO_SWAP_SKEW_GUARD ps, the first cell up its
+# clock path that is not yet in SLVT goes to SLVT, and the arrivals are read
+# again. The first round takes the registers' own drivers (an ICG copy of 2
+# registers read 11.1 ps earlier in a run 041 probe). Later rounds reach the
+# buffers of the gates' tree, whose leaf nets reached the ICG copies 30 ps
+# after the register mean on run 044's route. The arrivals are this
+# session's, at the slow corner, with every register of the clock in the
+# mean (sign-off counts only those on port paths), and read a few ps more
+# than sign-off's spread (run 041: 64.2 against 59.4 ps).
+# ECO_SWAP_SKEW_PERIODS gives a shorter period for a clock whose tree
+# another revision keeps, so that its rounds find nothing left to swap.
+set skew_guard   [eco_setting ECO_SWAP_SKEW_GUARD 10]
+set skew_periods [eco_setting ECO_SWAP_SKEW_PERIODS ""]
 proc clock_arrivals {clock} {
   # Arrivals read by vertex are not brought up to date by themselves after
   # a swap
@@ -125,53 +128,96 @@ proc skew_spread {rows} {
   set mean [expr {$sum / [llength $rows]}]
   return [list $mean [expr {$latest - $mean}]]
 }
+proc clock_input {inst} {
+  set inputs [get_pins -quiet -of_objects $inst -filter "direction==input"]
+  foreach pin $inputs {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      return $pin
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return $inputs
+  }
+  return ""
+}
+# Returns the first cell driving the clock pin's path that is not in SLVT,
+# or "" when every cell up to the port is
+proc first_slow_cell {pin} {
+  set net [get_nets -of_objects $pin]
+  set level 0
+  while {$net ne "" && $level < 32} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 0} {
+      return ""
+    }
+    if {[llength $driver] != 1} {
+      utl::error FLW 814 "the clock net [get_full_name $net] has no single driver"
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set flavour [flavour_of $master]
+    if {$flavour eq ""} {
+      return ""
+    }
+    if {$flavour ne "SL"} {
+      return [[sta::sta_to_db_inst $cell] getName]
+    }
+    set input [clock_input $cell]
+    if {$input eq ""} {
+      return ""
+    }
+    set net [get_nets -quiet -of_objects $input]
+    incr level
+  }
+  return ""
+}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
-  set rows [clock_arrivals $clock_name]
-  if {[llength $rows] == 0} {
-    utl::error FLW 813 "no register of clock $clock_name has a clock arrival"
+  set period [get_property $clock period]
+  if {[dict exists $skew_periods $clock_name]} {
+    set period [expr {min($period, [dict get $skew_periods $clock_name])}]
   }
-  set limit [expr {0.05 * [get_property $clock period]}]
-  lassign [skew_spread $rows] mean spread
-  set bound [expr {$mean + $limit - $skew_guard}]
-  set drivers [dict create]
-  set late 0
-  foreach row $rows {
-    lassign $row pin arrival
-    if {$arrival <= $bound} continue
-    incr late
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {[llength $driver] != 1} {
-      utl::error FLW 814 "the clock pin [get_full_name $pin] has no single driver"
+  set limit [expr {0.05 * $period}]
+  set total 0
+  for {set round 1} {$round <= 12} {incr round} {
+    set rows [clock_arrivals $clock_name]
+    if {[llength $rows] == 0} {
+      utl::error FLW 813 "no register of clock $clock_name has a clock arrival"
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    dict set drivers [$inst getName] [[$inst getMaster] getName]
-  }
-  utl::report [format "Clock %s: %d registers, mean %.1f ps, latest %+.1f ps, limit %.1f ps;\
- %d registers later than %+.1f ps, on %d drivers" $clock_name [llength $rows] $mean $spread \
-    $limit $late [expr {$limit - $skew_guard}] [dict size $drivers]]
-  set changed 0
-  dict for {name cell} $drivers {
-    set flavour [flavour_of $cell]
-    if {$flavour eq "" || $flavour eq "SL"} {
-      utl::report "Clock $clock_name: driver $name ($cell) stays"
-      continue
+    lassign [skew_spread $rows] mean spread
+    set bound [expr {$mean + $limit - $skew_guard}]
+    set cells [dict create]
+    set late 0
+    foreach row $rows {
+      lassign $row pin arrival
+      if {$arrival <= $bound} continue
+      incr late
+      set name [first_slow_cell $pin]
+      if {$name ne ""} {
+        dict set cells $name 1
+      }
     }
-    set inst [$block findInst $name]
-    set to [in_flavour $cell SL]
-    set master [[ord::get_db] findMaster $to]
-    if {$master eq "NULL"} {
-      utl::error FLW 815 "no cell $to for the clock driver $name"
+    utl::report [format "Clock %s round %d: %d registers, mean %.1f ps, latest %+.1f ps, limit %.1f ps;\
+ %d registers later than %+.1f ps, %d cells to swap" $clock_name $round [llength $rows] $mean $spread \
+      $limit $late [expr {$limit - $skew_guard}] [dict size $cells]]
+    if {[dict size $cells] == 0} break
+    foreach name [dict keys $cells] {
+      set inst [$block findInst $name]
+      set cell [[$inst getMaster] getName]
+      set to [in_flavour $cell SL]
+      set master [[ord::get_db] findMaster $to]
+      if {$master eq "NULL"} {
+        utl::error FLW 815 "no cell $to for the clock cell $name"
+      }
+      $inst swapMaster $master
+      utl::report "Clock $clock_name: $name $cell to $to"
+      incr total
     }
-    $inst swapMaster $master
-    utl::report "Clock $clock_name: driver $name $cell to $to"
-    incr changed
   }
-  if {$changed > 0} {
-    lassign [skew_spread [clock_arrivals $clock_name]] mean spread
-    utl::report [format "Clock %s after %d swaps: mean %.1f ps, latest %+.1f ps" \
-      $clock_name $changed $mean $spread]
+  if {$round > 12} {
+    utl::warn FLW 816 "clock $clock_name still has cells to swap after 12 rounds"
   }
+  utl::report "Clock $clock_name: $total cells swapped"
 }
 swap_report "after clock swaps"
 
