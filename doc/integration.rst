@@ -14,17 +14,19 @@ floorplan is the same for both. What is seen at the ports and registers is
 specified in the interface specification, and the floorplan, clocking and
 budgets are derived in the specification.
 
-The figures in these notes are those of run 042, which built commit
-``797465f`` with the RTL frozen at commit ``799f3fe`` (specification,
+The figures in these notes are those of run 045, which built commit
+``1548a40`` with the RTL frozen at commit ``0e46df2`` (specification,
 section 7.1). Its whole sign-off run gave SIGNOFF PASS for ``athabasca`` on
 revision A's final database at 1176 ps, with 28 checks passed and 6 not
 applicable, and for ``athabasca-880`` on revision B's at 1136 ps, with 29
 passed and 5 not applicable. The project's six own checks passed on each.
-Run 042 rebuilt the ECO stage and the stages after it. Its synthesis and
-placement are those of run 040, and its clock tree and routes those of run
-041, built from the same input files. Run 043, a clean clone of commit ``be2d309`` built
-from synthesis, signed off both revisions again with a detailed route that
-differs slightly, and its figures are in runs/043_release_build.rst.
+Run 045 rebuilt the ECO stage and the stages after it on the routed
+database of run 044, a clean clone of commit ``0e46df2`` built from
+synthesis. The synthesis, placement, clock tree and routes are therefore
+run 044's, and their input files are the same at commit ``1548a40``. Run
+044's own ECO stage left clock registers later than the port-skew limit,
+and its sign-off was stopped before a verdict
+(runs/044_launch_copies_build.rst).
 Release 1.0 (run 037, RTL of commit
 ``c85a819``) is recorded in runs/037_release.rst, and its RTL missed the
 release-timing and launch-latency rules.
@@ -35,21 +37,21 @@ The main figures of the block are listed in the following table.
 Item             Value
 ================ ==========================================================
 Die              282.488 x 225.990 um (63,839.5 um2), 1.25:1
-Core             275.886 x 220.590 um, 47.34% utilization at the start
-                 (run 040)
+Core             275.886 x 220.590 um, 47.44% utilization at the start
+                 (run 044)
 Macros           16 ``fakeram_256x64``, 4 ``fakeram7_64x256``,
                  2 ``fakeregfile_128x64``
-Standard cells   99,319 besides fillers, taps and macros (14,849.2 um2),
-                 19,117 of them registers, in both revisions' final
-                 databases (run 042)
+Standard cells   99,983 besides fillers, taps and macros (14,898.5 um2),
+                 19,170 of them registers, in both revisions' final
+                 databases (run 045)
 Signal pins      4,173 on M4 to M7, on all four edges
 Supply pins      ``VDD`` and ``VSS`` straps on M9
 Layers           signals on M1 to M7, supplies alone on M8 and M9
 Clocks           ``clk`` 1176 ps (revision B 1136 ps), ``pclk`` 10 ns,
                  asynchronous to each other
 Modes            ``func``, and ``shift`` with both clocks at 10 ns
-RTL              frozen at commit ``799f3fe`` (specification, section 7.1),
-                 built at commit ``797465f`` (run 042)
+RTL              frozen at commit ``0e46df2`` (specification, section 7.1),
+                 built at commit ``1548a40`` (run 045)
 ================ ==========================================================
 
 2 Steppings and databases
@@ -62,23 +64,24 @@ the following table.
 Stepping Clock      Database                Built by           State
 ======== ========== ======================= ================== ==================
 A        850 MHz,   ``build/athabasca``     ``make gds``, or   signed off (run
-         1176 ps                            ``make signoff-a`` 042)
+         1176 ps                            ``make signoff-a`` 045)
                                             with sign-off
 B        880 MHz,   ``build/athabasca_880`` ``make rev-b``, or signed off (run
-         1136 ps                            ``make signoff-b`` 042), round 1
+         1136 ps                            ``make signoff-b`` 045), round 1
                                             with sign-off
 ======== ========== ======================= ================== ==================
 
-Revision A's final database comes from run 041's routed database. Global
-routing left no overflow on M2 to M7 (1,541,515 um), and the single
-detailed route ended with no violation after seven passes (run 041,
-1,346,333 um of wire). Run 042's ECO stage swapped seven cells to a faster
-threshold flavour, three of them the clock gates of late payload-slot
-registers (section 4.2), and its final stage swapped two slow-edge
-drivers. The whole sign-off run on that database gave SIGNOFF PASS with 28
-checks passed (run 042, at ``-j 7`` beside revision B's run), and the
-project's six own checks passed. The figures below are run 042's sign-off
-unless a section says otherwise. ``make signoff-a`` builds revision A to
+Revision A's final database comes from run 044's routed database. Global
+routing left no overflow on M2 to M7 (1,567,929 um), and the single
+detailed route ended with no violation after five passes (run 044,
+1,377,696 um of wire). Run 045's ECO stage swapped 164 cells to a faster
+threshold flavour. Of these, 159 are clock cells up the clock paths of late
+registers, swapped in five rounds (section 4.2), and five lie on setup
+paths. Its final stage swapped three slow-edge drivers. The whole sign-off
+run on that database gave SIGNOFF PASS with 28 checks passed (run 045, at
+``-j 7`` beside revision B's run), and the project's six own checks
+passed. The figures below are run 045's sign-off unless a section says
+otherwise. ``make signoff-a`` builds revision A to
 GDS and then runs the whole sign-off and the project's own checks, and
 ``make signoff`` does that for both revisions.
 
@@ -94,14 +97,16 @@ copied to ``build/athabasca_880``. Its sign-off configuration
 outline, logic, clock tree, macro places and the M8 and M9 straps to
 revision A's final database, proves equivalence against revision A's
 synthesized netlist and allows at most 4% of instances to be resized, added
-or moved over all rounds (specification, section 8). Run 042 built round
-1, which took the round's setup estimate at 1136 ps from -24.1 ps (TNS
--430.2 ps) to +4.6 ps. It swapped 102 cells to a faster flavour for setup,
+or moved over all rounds (specification, section 8). Run 045 built round
+1, which took the round's setup estimate at 1136 ps from -24.0 ps (TNS
+-127.5 ps) to +3.0 ps. It swapped 117 cells to a faster flavour for setup,
 slowed none for hold and left the final stage nothing to swap. That is
-0.103% of the frozen database's instances (sign-off's ``eco_touched_pct``),
-with no cell added, moved or removed and no net routed again. Its whole
-sign-off run gave SIGNOFF PASS with 29 checks passed, the frozen table and
-equivalence among them, and its own checks passed (run 042).
+0.117% of the frozen database's instances (sign-off's ``eco_touched_pct``),
+with no cell added, moved or removed and no net routed again. The round's
+clock step swapped nothing, because revision A's ECO stage had already
+brought every register within revision B's bound. Its whole sign-off run
+gave SIGNOFF PASS with 29 checks passed, the frozen table and equivalence
+among them, and its own checks passed (run 045).
 
 3 Pins
 ======
@@ -168,32 +173,36 @@ The port budgets of section 5 count from the mean clock arrival at the
 ``clk`` registers. The chip must therefore clock the registers on the far
 side of every ``clk`` port at the arrival at the block's pin plus this
 mean, and any difference comes out of the outside share. The ``clk`` tree
-is built from the south pin. Its arrivals at the 19,001 ``clk`` registers,
+is built from the south pin. Its arrivals at the 19,054 ``clk`` registers,
 read from sign-off's timing table on revision A's final database (run
-042), are given in the following table.
+045), are given in the following table.
 
 ========================= ======== ======== ========
 Corner                    Earliest Mean     Latest
 ========================= ======== ======== ========
-SS, 0.63 V, 100 C         307.7 ps 345.6 ps 395.0 ps
-TT, 0.7 V                 227.8 ps 258.9 ps 302.3 ps
-FF, 0.77 V, 0 C           183.9 ps 211.3 ps 253.3 ps
+SS, 0.63 V, 100 C         303.8 ps 345.5 ps 388.6 ps
+TT, 0.7 V                 229.6 ps 261.3 ps 302.5 ps
+FF, 0.77 V, 0 C           188.6 ps 215.2 ps 258.2 ps
 ========================= ======== ======== ========
 
-Every port register lies within 49.5 ps of the mean at SS, 43.4 ps at TT
-and 42.0 ps at FF, against sign-off's limit of 58.8 ps (56.8 ps for
-revision B), and the clock-pin slew is at most 40.4 ps at TT against 60 ps
-(run 042). The latest port register is
-``u_store.g_port[0].u_port.g_slot[3].slot_data[2]``, at 395.0 ps at SS.
-Run 042's ECO stage swapped to SLVT the three payload-slot gate copies that
-clock the six latest registers. On the flow's own extraction of the same
-database the clock report reads 328.9 to 424.3 ps at SS (mean 370.9 ps,
-run 042). The two extractions differ, and the figures above are
+Every port register lies within 43.1 ps of the mean at SS, 41.2 ps at TT
+and 42.9 ps at FF, against sign-off's limit of 58.8 ps (56.8 ps for
+revision B), and the clock-pin slew is at most 46.5 ps at TT against 60 ps
+(run 045). The latest port register is
+``u_store.g_port[3].u_port.g_slot[2].slot_data[163]``, at 388.6 ps at SS.
+Run 045's ECO stage worked to revision B's bound, 46.8 ps after the mean
+in the flow's own timing. In each of five rounds it swapped to SLVT the
+first cell not yet SLVT up the clock path of every register later than
+that bound. It swapped 145 clock-gate copies, 13 leaf buffers and one
+branch buffer, and took the latest register from 73.9 to 46.4 ps after
+the mean in that timing. On the flow's own extraction of the same
+database the clock report reads 324.8 to 417.4 ps at SS (mean 371.0 ps,
+run 045). The two extractions differ, and the figures above are
 sign-off's. Revision B's clock tree is frozen, and its sign-off reads the
-same arrivals (run 042).
+same arrivals (run 045).
 
-The ``pclk`` registers are clocked 97.1 to 100.5 ps after the port at SS
-(mean 98.4 ps), 71.6 ps at TT and 57.4 ps at FF on the mean (run 042).
+The ``pclk`` registers are clocked 95.3 to 98.6 ps after the port at SS
+(mean 96.7 ps), 70.4 ps at TT and 56.5 ps at FF on the mean (run 045).
 
 5 Port timing
 =============
@@ -244,18 +253,18 @@ FIFO's select register.
 5.3 Measured
 ------------
 
-On revision A's final database (run 042), every port check passes at every
-corner in both modes. Output setup at SS has the least margin, +10.8 ps at
-``launch2_data[177]`` (launched by port 2's FIFO select register through
-the read multiplexer), and input setup at SS has +12.7 ps from
-``task3_valid``. Endpoints whose worst path starts at a register have at
-least +15.9 ps of setup at SS. Input hold has +20.3 ps at SS
-(``task1_data[30]``) and +19.1 ps at FF (``task0_data[227]``), and the
-least hold margin, +6.1 ps at FF, is inside the block. On revision B's
-database (run 042) every port check passes at 1136 ps in both modes. Input
-setup at SS has the least margin, +6.1 ps from ``launch3_ready``, output
-setup at SS has +8.6 ps at ``launch0_data[73]``, endpoints whose worst path
-starts at a register have at least +10.2 ps, and hold is as in revision A.
+On revision A's final database (run 045), every port check passes at every
+corner in both modes. Output setup at SS has the least margin, +10.9 ps at
+``launch1_data[80]`` (launched by port 1's FIFO select register through
+the read multiplexer), and input setup at SS has +15.8 ps from
+``task2_data[3]``. Endpoints whose worst path starts at a register have at
+least +16.0 ps of setup at SS. Input hold has +19.2 ps at SS
+(``task0_data[64]``) and +12.7 ps at FF (``l2_rdata[253]``), and the
+least hold margin, +3.6 ps at FF, is inside the block. On revision B's
+database (run 045) every port check passes at 1136 ps in both modes. Input
+setup at SS has the least margin, +5.5 ps from ``launch3_ready``, output
+setup at SS has +8.3 ps at ``launch2_data[50]``, endpoints whose worst path
+starts at a register have at least +10.5 ps, and hold is as in revision A.
 
 6 Resets
 ========
@@ -323,17 +332,17 @@ In mode ``shift`` both clocks run at 100 MHz on their own pins and
 synchronizers, and each reset pin then drives its domain's registers
 directly. ``scan_en`` holds every clock gate open. In mode ``func`` both pins
 must be 0. No capture mode is constrained, and equivalence is proved with
-both pins at 0 (run 042).
+both pins at 0 (run 045).
 
 Chains stay within one clock domain and need no lockup latch, and
 synchronizer stages are kept out of them. Every scan input and output has a
 buffer beside its pin. The chains are listed in the following table, with
-the lengths in run 042's databases.
+the lengths in run 045's databases.
 
 ======== ====== ========================================== =================
 Chains   Clock  Ports                                      Flops per chain
 ======== ====== ========================================== =================
-0 to 22  clk    ``scan_in[0]`` to ``scan_in[22]``,         825 or 826
+0 to 22  clk    ``scan_in[0]`` to ``scan_in[22]``,         828 or 829
                 ``scan_out[0]`` to ``scan_out[22]``
 23       pclk   ``scan_in[23]``, ``scan_out[23]``          106
 ======== ====== ========================================== =================
@@ -350,8 +359,8 @@ builds.
 The tester must change a reset pin only while ``clk`` is low, and hold both
 resets inactive while the chains shift. The shift constraints rely on this,
 and the scan shift simulation asserts it (run 021). That simulation shifted
-through all 24 chains (19,099 flops) of each revision's final netlist
-without a failure (run 042).
+through all 24 chains (19,152 flops) of each revision's final netlist
+without a failure (run 045).
 
 8 Supply grid and power
 =======================
@@ -378,7 +387,7 @@ M9        vertical   1.600 um 1.000 um 21.60 um supply pins
 ========= ========== ======== ======== ======== ============================
 
 The M8 and M9 straps start 2.0 um from the core edge. The chip grid joins
-the block on the M9 straps, since ASAP7 has no metal above M9. In run 042's
+the block on the M9 straps, since ASAP7 has no metal above M9. In run 045's
 databases each rail has 13 pin shapes on M9. The grid is the same in both
 revisions.
 
@@ -393,20 +402,20 @@ the limit. The measured figures are given in the following table.
 
 ====== ======== ================ ================ ==========================
 Rail   Limit    Revision A, run  Revision B, run  Left of the limit for the
-                042              042              chip (the larger drop)
+                045              045              chip (the larger drop)
 ====== ======== ================ ================ ==========================
-VDD    3%       2.16% (15.1 mV)  2.23% (15.6 mV)  0.77%
-VSS    3%       1.40% (9.8 mV)   1.43% (10.0 mV)  1.57%
+VDD    3%       1.94% (13.6 mV)  1.98% (13.9 mV)  1.02%
+VSS    3%       1.39% (9.8 mV)   1.42% (10.0 mV)  1.58%
 ====== ======== ================ ================ ==========================
 
 The drop was computed at 0.7 V with ideal supplies on the M9 pin shapes,
 each SRAM taken as 3 mW when active, at the power of the testbench's
-sustained workload. That power is 158.92 mW at 1176 ps (run 042), with
-123.84 mW in the SRAMs, 9.44 mW in the clock tree and 2.89 mW of leakage. Both
+sustained workload. That power is 158.85 mW at 1176 ps (run 045), with
+123.84 mW in the SRAMs, 9.35 mW in the clock tree and 2.90 mW of leakage. Both
 figures are estimates, because the SRAM power is only the 3 mW per macro
 and the activity comes from a simulation without cell delays, which leaves
 out glitch power. Revision B's power, on the same workload run at 1136 ps,
-is 162.07 mW (run 042), and its drop is given in the table.
+is 161.99 mW (run 045), and its drop is given in the table.
 
 9 Hand-off views
 ================
@@ -417,8 +426,8 @@ and the files beside it). ``make views`` writes those of revision A to
 ``build/athabasca_880/views``. The view rules take the final files as
 given and never start a rebuild of the flow. Revision A must therefore
 first be built with ``make gds``, and revision B with ``make rev-b``.
-Both were built from run 042's final databases, and ``make check-views``
-and ``make check-views-880`` found nothing on them (run 042). Each LEF
+Both were built from run 045's final databases, and ``make check-views``
+and ``make check-views-880`` found nothing on them (run 045). Each LEF
 outline equals its die (282.488 x 225.99 um), each model holds all 107
 ports at its own corner, and clock-to-output rises from FF to TT to SS on
 all 2,116 outputs. The files are listed in the following table.
@@ -441,27 +450,27 @@ File                       Content
 ========================== ================================================
 
 The clock-to-output delays of the models at the smallest load are given in
-the following table (run 042).
+the following table (run 045).
 
 ====== ================= =================
 Corner Revision A        Revision B
 ====== ================= =================
-SS     321.7 to 855.2 ps 321.7 to 855.2 ps
-TT     221.3 to 619.9 ps 221.3 to 619.9 ps
-FF     164.2 to 513.9 ps 164.2 to 514.0 ps
+SS     382.5 to 876.3 ps 382.5 to 876.3 ps
+TT     273.1 to 647.8 ps 273.1 to 647.8 ps
+FF     210.1 to 517.5 ps 210.1 to 517.5 ps
 ====== ================= =================
 
 The timing models are written with the constraints' derates, loads, port
 delays and driving cells set aside, and carry no OCV margin. An input
 therefore meets the model with an ideal edge. The SS model's session reads
-a least hold slack of -6.97 ps on both revisions, where sign-off, with the
-``BUFx4_ASAP7_75t_R`` driver of section 5.2, reads at least +20.3 ps on
-every input at SS (run 042). The model's hold arcs carry this requirement,
+a least hold slack of -3.41 ps on both revisions, where sign-off, with the
+``BUFx4_ASAP7_75t_R`` driver of section 5.2, reads at least +19.2 ps on
+every input at SS (run 045). The model's hold arcs carry this requirement,
 so the chip must time input hold against the models with its own drivers.
 A driver faster than that buffer takes hold margin from the block's
 inputs. The models' SRAM arcs come from the macros' typical view at every
 corner. The kit has a single set of extraction rules, and the three SPEF
-files hold the same extraction under each corner's name. Run 042's record
+files hold the same extraction under each corner's name. Run 045's record
 in ``runs/``, with its excerpts, holds the signed-off timing of both
 databases and the record of revision B's round, with its setup slack and
 TNS before and after and the share of instances touched.
@@ -469,33 +478,35 @@ TNS before and after and the share of instances touched.
 10 Known limitations
 ====================
 
-Both databases come from run 042, which rebuilt the ECO stage and the
-stages after it on run 041's clock tree and routes and run 040's synthesis
-and placement. No clean clone of commit ``797465f`` has been built from
-synthesis to sign-off. The other limitations are the following.
+Both databases come from run 045, which rebuilt the ECO stage and the
+stages after it on run 044's routed database. Run 044 built commit
+``0e46df2`` from synthesis in a clean clone, but no clean clone of commit
+``1548a40`` has been built from synthesis to sign-off in one run. The other
+limitations are the following.
 
-- DRC ran on 134 of the die's 667 windows, and 82,321 markers in 16 rules
-  that stock blocks break too are not judged (run 042). ASAP7 has
+- DRC ran on 134 of the die's 667 windows, and 83,276 markers in 16 rules
+  that stock blocks break too are not judged (run 045). ASAP7 has
   no LVS deck, so LVS traced the metal and vias to the cells' pins without
   extracting devices, and the SRAMs were taken as their LEF pins.
 - Paths through the SRAMs, power and IR drop rest on the macros' typical
   or abstract models and are estimates.
 - The output path of ``launchN_data`` is not registered (section 5.2). A
   register there would add a cycle of launch latency, from 6 to 7 cycles
-  against the limit of 8 (run 042's bench measured 6).
-- The mean ``clk`` insertion delay, 345.6 ps at SS routed (run 042), is
+  against the limit of 8 (run 045's bench measured 6).
+- The mean ``clk`` insertion delay, 345.5 ps at SS routed (run 045), is
   above the 300 ps that the tree was aimed at.
-- The latest port register lies 49.5 ps after the mean at SS, 7.3 ps
-  under revision B's limit (run 042). Its clock gate copy is already SLVT,
-  so a threshold swap of that gate cannot bring it earlier.
-- Revision A's worst slew at SS is 0.3033 ns against the 0.32 ns limit,
-  and revision B's is the same (run 042).
-- Revision B's least margin is setup at SS, +6.1 ps from ``launch3_ready``
-  (run 042). Its round swaps threshold flavours only. A round that adds or
+- The latest port register lies 43.1 ps after the mean at SS, 13.7 ps
+  under revision B's limit (run 045). Its clock gate copy is still an LVT
+  ``ICGx5``, which the ECO stage left because the register lay within its
+  bound.
+- Revision A's worst slew at SS is 0.3023 ns against the 0.32 ns limit,
+  and revision B's is the same (run 045).
+- Revision B's least margin is setup at SS, +5.5 ps from ``launch3_ready``
+  (run 045). Its round swaps threshold flavours only. A round that adds or
   sizes cells costs a full detailed route, and its estimates did not hold
   after that route (run 034).
-- Input hold with an ideal edge reads -6.97 ps at SS in the timing model's
-  session (section 9, run 042). Sign-off meets it with the driver of
+- Input hold with an ideal edge reads -3.41 ps at SS in the timing model's
+  session (section 9, run 045). Sign-off meets it with the driver of
   section 5.2.
 - The three-bank-group build (``BANK_GROUPS`` = 3) is covered by the
   testbench alone, without ``test=fairness``, and is neither laid out nor

@@ -35,15 +35,15 @@ Write-combining buffer     2 ``fakeram7_64x256``, 128 beats (64 lines)
 Staging buffer             2 ``fakeram7_64x256``, 128 beats (64 lines)
 Task records               2 ``fakeregfile_128x64`` side by side, 128 x 128 bits
 Macros                     22, 18,022 um2 (18 and 15,213 um2 with three groups)
-Standard cells             79,710 and 10,790 um2 synthesized (RTL freeze)
+Standard cells             80,293 and 10,850 um2 synthesized (RTL freeze)
 Outline                    core 275.886 x 220.590 um, die 282.488 x 225.990 um
 Throughput                 one 128-byte task with 8 mesh groups every 5 cycles
 Launch latency             at most 8 cycles for a resident task (section 3.4)
 ========================== ======================================================
 
 The planned size is the synthesized netlist at the RTL freeze (commit
-``799f3fe``, synthesized in run 040): 79,710 standard cells (10,790 um2)
-and 19,117 flops with ``BANK_GROUPS`` = 4. The first estimate was about 50,000 cells and
+``0e46df2``, synthesized in run 044): 80,293 standard cells (10,850 um2)
+and 19,170 flops with ``BANK_GROUPS`` = 4. The first estimate was about 50,000 cells and
 13,200 flops. Three bank groups give more cells, not fewer, so four are
 kept. The design is neither padded nor cut to meet a count. The outline was
 sized from the netlist of commit ``c85a819`` (77,691 standard cells, 10,580 um2) and
@@ -387,9 +387,9 @@ credit FIFOs (``u_expand`` ports)    5,560        5,932
 bank read registers                  1,024        1,090
 ``tex_pipe``                         1,152        1,152
 allocator, spill, APB                about 1,400  4,500
-launch queue, streams, release       none         2,195
+launch queue, streams, release       none         2,248
 other                                none         64
-total                                13,232       19,117
+total                                13,232       19,170
 ==================================== ============ ===========
 
 The spill path's registers (3,376 flops, among them 768 for AXI write
@@ -536,7 +536,7 @@ chunk buffer to bank group write pins       one cycle across about 150 um
 7.1 RTL freeze of revision A
 ----------------------------
 
-The RTL of revision A is frozen at commit ``799f3fe``. Scan, the clock trees
+The RTL of revision A is frozen at commit ``0e46df2``. Scan, the clock trees
 and the flow's repairs change the netlist after synthesis, never the RTL.
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, and is recorded in the run records.

@@ -59,3 +59,6 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 042,eco_clock_swaps,whole sign-off revision B (797465f; SIGNOFF PASS 29 passed; port skew 49.5 ps against 56.8),6.1,0.0,6.1,0,0,14849.2
 043,release_build,whole sign-off revision A (clean clone of be2d309; SIGNOFF PASS 28 passed; port skew 49.8 ps),8.4,0.0,6.2,0,0,14849.2
 043,release_build,whole sign-off revision B (clean clone of be2d309; SIGNOFF PASS 29 passed; port skew 49.8 ps against 56.8),5.9,0.0,6.2,0,0,14849.2
+044,launch_copies_build,whole sign-off revision B (clean clone of 0e46df2; SIGNOFF FAIL frozen: clock_tree 2 changes; stopped before the verdicts),,,,0,0,
+045,eco_clock_paths,whole sign-off revision A (1548a40 from the ECO stage on run 044's routes; SIGNOFF PASS 28 passed; port skew 43.1 ps),10.9,0.0,3.6,0,0,14898.5
+045,eco_clock_paths,whole sign-off revision B (1548a40; SIGNOFF PASS 29 passed; port skew 43.1 ps against 56.8),5.5,0.0,3.6,0,0,14898.5

@@ -11,7 +11,7 @@ ASAP7 block, `athabasca`, with 22 SRAM macros, signed off at 850 MHz
 (revision A) and at 880 MHz by timing ECO on revision A's routed database
 (revision B).
 
-![Revision A of the current RTL, routed in run 043 (SIGNOFF PASS)](runs/043_excerpts/routed.png)
+![Revision A of the current RTL, routed in runs 044 and 045 (SIGNOFF PASS)](runs/045_excerpts/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -20,97 +20,95 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Both revisions of the current RTL give SIGNOFF PASS (run 043).** The RTL
-is frozen at commit `799f3fe` (specification, section 7.1).
+**Both revisions of the current RTL give SIGNOFF PASS (run 045).** The
+RTL is frozen at commit `0e46df2` (specification, section 7.1).
 
-Run 043 (record runs/043_release_build.rst) was `make gds` then
-`SIGNOFF_JOBS=7 make -j2 signoff` in a clean clone of commit `be2d309`
-with an empty build folder, from 10:06 to 13:13 UTC (3 h 7 min). It gave
-SIGNOFF PASS for `athabasca` at 1176 ps (28 passed) and for
-`athabasca-880` at 1136 ps (29 passed), with the project's own checks
-passing 6 of 6 on both. runs/signoff.csv holds its recorded figures. The
-commits after `be2d309` change run records and documents only.
+Run 044 (record runs/044_launch_copies_build.rst) was `make gds` in a
+clean clone of commit `0e46df2` with an empty build folder. Run 045
+(record runs/045_eco_clock_paths.rst) rebuilt that build folder from the
+ECO stage at commit `1548a40` and ran `SIGNOFF_JOBS=7 make -j2 signoff`,
+from 18:25 to 19:57 UTC. It gave SIGNOFF PASS for `athabasca` at 1176 ps
+(28 passed) and for `athabasca-880` at 1136 ps (29 passed), with the
+project's own checks passing 6 of 6 on each. runs/signoff.csv holds its
+recorded figures. The commits after `1548a40` change run records and
+documents only.
 
-Run 042 (record runs/042_eco_clock_swaps.rst), at commit `797465f`, had
-first signed off both revisions on run 041's routed database, rebuilt from
-the ECO stage. The ECO stage now swaps the clock drivers of registers that
-arrive late to SLVT, which keeps every wire: three payload-slot gate
-copies, which left run 041 at 59.4 ps of port skew (limit 58.8 ps, B 56.8
-ps), moved it to 49.5 ps (run 042) and 49.8 ps (run 043). The detailed
-router at 14 threads does not repeat to the byte: run 043's route has
-1,346,345 um of wire against run 041's 1,346,333 um, on the same global
-route.
+In run 044 the gates' tree leaf nets reached the gate copies about 30 ps
+after the register mean. The ECO stage then swapped only the registers'
+own clock drivers, which left the latest register at +66.3 ps in its own
+timing (limit 58.8 ps), and revision B's round swapped two more gate
+copies of the frozen clock tree, so revision B's sign-off failed `frozen`.
+The ECO stage's clock step now swaps, round by round, the first cell up
+each late register's clock path that is not yet SLVT, and works to
+revision B's period, which changes no wire. Port skew is 43.1 ps at SS in
+run 045 on both revisions.
 
-Release 1.0, one `make signoff` from a clean clone of commit `d48f5c1`
-(run 037), signed off both revisions of the RTL of commit `c85a819`, with
-its figures in runs/037_release.rst. That RTL misses two targets in cases
-that the bench now runs (design review, F1 to F5): several releases in one
-cycle and spilled tasks without groups took effect one or more cycles
-late, and a resident task launched 9 cycles after its last beat behind a
-staged task and behind waiting first reads. The current RTL meets both in
-the bench's `test=release_latency` run, and meets the latency bound with
-three bank groups as well (`test=three_group_latency`).
+The RTL of commit `799f3fe`, which runs 042 and 043 signed off, launched a
+resident task 9 cycles after its last beat when a second resident task
+entered the launch queue in the next cycle behind a staged task (bench
+cases `latency_two_behind_staged` and `latency_three_behind_staged`). The
+launch head now keeps copies of the two latest resident records, and both
+cases meet 8 cycles with four and with three bank groups. Release 1.0, one
+`make signoff` from a clean clone of commit `d48f5c1` (run 037), signed
+off both revisions of the RTL of commit `c85a819`, with its figures in
+runs/037_release.rst. That RTL also misses the release-timing and
+launch-latency cases of the design review, F1 to F5.
 
 The flow routes once: the global-route stage repairs in up to three rounds,
 until its own estimates leave no slew, capacitance or hold miss and at
-least +20 ps of setup in both modes (run 041 ended at +10.8 ps), the
-detailed route runs once, and the ECO stage and
-revision B's round swap threshold flavours on the routed database, which
-changes no wire. No ECO script or patch belongs to one database alone:
-both revisions are rebuilt by the same scripts.
+least +20 ps of setup in both modes (run 044 ended at +13.6 ps), the
+detailed route runs once, and the ECO stage and revision B's round swap
+threshold flavours on the routed database, which changes no wire. No ECO
+script or patch belongs to one database alone: both revisions are rebuilt
+by the same scripts.
 
-Earlier builds are recorded in runs/: run 041 (commit `3b362bd`) and run
-039 (a clean clone of commit `d74bd28`) gave SIGNOFF FAIL on port skew,
-59.4 and 97.1 ps at SS, run 039 from a register-tree branch whose driver
-stood across a bank column from its leaves, which the tree stage now
-moves; run 038 (commit `3f9a8ac`) laid out the release-timing RTL and
-failed port skew (one gate copy hung on an inner net of the gates' tree)
-and clock-pin slew (three wide leaves); the tree stage now moves such gates
-and splits such leaves. The first clean-clone release build
-(run 035, commit `f2a415b`) gave SIGNOFF FAIL on a shift-mode removal miss
-from `rst_n` (-14.5 ps at FF) and two long `tex_out` wires over the slew
-limit (0.3252 ns), which the global-route stage now repairs (commit
-`dc8530e`, run 036). Runs 032 to 034 signed off both revisions on a kept
-build folder with an earlier flow that routed twice.
+Earlier builds are recorded in runs/: runs 042 and 043 (a clean clone of
+commit `be2d309`) signed off both revisions of the RTL of `799f3fe`; runs
+041 and 039 gave SIGNOFF FAIL on port skew (59.4 and 97.1 ps at SS), run
+038 on port skew and clock-pin slew, and run 035 on a shift-mode removal
+miss and two long `tex_out` wires. The flow now mends each of these
+causes. Runs 032 to 034 signed off both revisions on a kept build folder
+with an earlier flow that routed twice.
 
-The table gives the targets against the measured results. The current RTL's column gives run 043 (a clean clone of commit `be2d309`, both revisions) and the bench at this commit; release 1.0's columns give run 037 at commit `d48f5c1` (RTL of `c85a819`) unless a row names another run.
+The table gives the targets against the measured results. The current RTL's column gives run 045 (run 044's clean clone of commit `0e46df2`, rebuilt from the ECO stage at `1548a40`, both revisions) and the bench at this commit; release 1.0's columns give run 037 at commit `d48f5c1` (RTL of `c85a819`) unless a row names another run.
 
-| Target | Limit | Current RTL, run 043 | Release 1.0, revision A | Release 1.0, revision B | Source |
+| Target | Limit | Current RTL, run 045 | Release 1.0, revision A | Release 1.0, revision B | Source |
 |---|---|---|---|---|---|
-| Sign-off | `signoff`, SIGNOFF PASS | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable, and for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 on each | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable; own checks 6 of 6 | SIGNOFF PASS for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 | run 037, `make signoff` |
-| Core clock | A 1176 ps, B 1136 ps at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF: A setup +8.4 ps at SS (`task3_valid` to `u_spill.order_single[36]`), output +16.0 ps (`launch2_data[177]`); B +5.9 ps (`launch3_ready`), output +12.4 ps (`launch2_data[244]`) at 1136 ps | met in both modes at SS, TT and FF: setup +11.3 ps at SS (output `launch2_data[152]`), internal +14.9 ps | met: setup +10.3 ps at SS (output `launch2_data[179]` and input `launch1_ready`) | run 037 |
-| Hold, recovery, removal | no negative slack at any corner, both modes | met: hold +20.2 ps at SS, +20.1 ps at TT, +6.2 ps at FF; shift-mode removal from `presetn` +37.5 ps at FF; the same on B | hold +12.7 ps at SS, +18.2 ps at TT, +7.4 ps at FF; shift-mode removal from `rst_n` +47.1 ps and from `presetn` +44.7 ps at FF | the same (flavour swaps on setup paths only) | run 037 |
-| Share of instances touched | at most 4% over all rounds | B: 0.100% (99 threshold swaps in one round), goal `eco_touched_pct` passed | -- | 0.051% (50 threshold swaps in one round, none added, moved or sized) | run 037, goal `eco_touched_pct` |
-| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 (bench; goal passed in run 043); 7.000 on a three-group build (bench) | 5.000 | 5.000 | run 037, bench |
-| Launch latency, resident task | at most 8 cycles | 6 in `test=workload`; 8 behind a staged task and 6 behind waiting first reads (`test=release_latency`); 8 with three bank groups behind a staged task and a full chunk (`test=three_group_latency`, 9 on the RTL of `d74bd28`) | 6 in `test=workload`; 9 behind a staged task and behind waiting first reads (the cases of `test=release_latency` on the RTL of `c85a819`) | the same RTL | run 037, bench; bench at this commit |
+| Sign-off | `signoff`, SIGNOFF PASS | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable, and for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 on each (run 045) | SIGNOFF PASS for `athabasca`, 28 passed, 6 not applicable; own checks 6 of 6 | SIGNOFF PASS for `athabasca-880`, 29 passed, 5 not applicable; own checks 6 of 6 | run 037, `make signoff` |
+| Core clock | A 1176 ps, B 1136 ps at SS, 0.63 V, 100 C | met in both modes at SS, TT and FF: A setup +15.8 ps at SS (`task2_data[3]` to `u_spill.wcb_write_data[3]`), output +10.9 ps (`launch1_data[80]`); B +5.5 ps (`launch3_ready`), output +8.3 ps (`launch2_data[50]`) at 1136 ps | met in both modes at SS, TT and FF: setup +11.3 ps at SS (output `launch2_data[152]`), internal +14.9 ps | met: setup +10.3 ps at SS (output `launch2_data[179]` and input `launch1_ready`) | run 037 |
+| Hold, recovery, removal | no negative slack at any corner, both modes | met: hold +19.2 ps at SS, +15.3 ps at TT, +3.6 ps at FF; shift-mode removal from `presetn` +31.7 ps at FF; the same on B | hold +12.7 ps at SS, +18.2 ps at TT, +7.4 ps at FF; shift-mode removal from `rst_n` +47.1 ps and from `presetn` +44.7 ps at FF | the same (flavour swaps on setup paths only) | run 037 |
+| Share of instances touched | at most 4% over all rounds | B: 0.117% (117 threshold swaps in one round), goal `eco_touched_pct` passed | -- | 0.051% (50 threshold swaps in one round, none added, moved or sized) | run 037, goal `eco_touched_pct` |
+| Cycles per task, 128-byte payloads, eight groups | at most 5.0 | 5.000 (bench; goal passed in run 045); 7.000 on a three-group build (bench) | 5.000 | 5.000 | run 037, bench |
+| Launch latency, resident task | at most 8 cycles | 6 in `test=workload`; 8 behind a staged task, 8 for each of two and of three resident tasks entering the queue one after another behind a staged task (9 on the RTL of `799f3fe`), and 6 behind waiting first reads (`test=release_latency`, four and three groups); 8 with three bank groups behind a staged task and a full chunk (`test=three_group_latency`, 9 on the RTL of `d74bd28`) | 6 in `test=workload`; 9 behind a staged task and behind waiting first reads (the cases of `test=release_latency` on the RTL of `c85a819`) | the same RTL | run 037, bench; bench at this commit |
 | Free-list allocate and release | take effect in the next cycle: a released chunk or record serves a first beat presented in the next cycle | met: L + 4 after one, two and four launched tasks released in cycle L, A + 4 after a resident task without groups, B + 4 after a spilled one, B' + 4 behind a task waiting for staging room (`test=release_latency`) | missed on the RTL of `c85a819`: L + 5 and L + 7 for two and four releases, B + 5, B' + 80 | the same RTL | bench at this commit; the RTL of `c85a819` in the same bench |
-| Standard cells | planned 79,710 at the RTL freeze (first estimate about 50,000) | 79,710 in the synthesized netlist (10,790.0 um2; 79,732 with the 22 macros), 19,117 flops; 99,319 placed besides fillers, taps and macros, 14,849.2 um2 | 77,691 in the synthesized netlist; 97,180 placed besides fillers, taps and macros, 14,576 um2 | the same count; 50 cells in a faster flavour | run 037 |
+| Standard cells | planned 80,293 at the RTL freeze (first estimate about 50,000) | 80,293 in the synthesized netlist (10,853.6 um2; 80,315 with the 22 macros), 19,170 flops; 99,983 placed besides fillers, taps and macros, 14,898.5 um2 | 77,691 in the synthesized netlist; 97,180 placed besides fillers, taps and macros, 14,576 um2 | the same count; 50 cells in a faster flavour | run 037 |
 | Macros | 22 | 22 | 22 | 22, frozen | run 037 |
-| Outline | 1.25:1 at 47% starting utilization | the same core and die, 47.34% at the start | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1, 63,839 um2) | frozen | run 037, `check_floorplan.py` |
-| Scan | 23 chains on clk, 1 on pclk | 24 chains, 19,099 scan flops; every chain flushes on both final netlists (0 failures) | 24 chains, 18,863 scan flops; every chain flushes on the final netlist (0 failures) | the same | run 037, `scan_shift.sh` |
-| Global routing | no overflow | 0 on M2 to M7 (1,541,515 um) | 0 on M2 to M7 (1,534,559 um) | frozen wires | run 037 |
-| Detailed routing | no violation | 0 after seven passes, 37 min 26 s at 14 threads, peak 44.8 GB; sign-off's router check clean | 0 after five passes, 1 h 23 min 32 s at 14 threads, peak 44.8 GB; sign-off's router check clean | no wire changed; router check clean | run 037 |
-| Static IR drop | at most 3% per rail, each SRAM 3 mW when active | A: VDD 2.16% (15.1 mV), VSS 1.40% at 158.9 mW; B: VDD 2.23%, VSS 1.43% at 162.1 mW | VDD 2.12% (14.9 mV), VSS 1.39% (9.7 mV) at 158.10 mW | VDD 2.19% (15.3 mV), VSS 1.42% (9.9 mV) at 161.22 mW (the workload at 1136 ps) | run 037 |
-| SLVT share of cells | at most 35% | A 0.74% (731 of 99,319), B 0.84% (830) | 0.59% (578 of 97,180) | 0.65% (628) | run 037, `slvt_share.py` |
+| Outline | 1.25:1 at 47% starting utilization | the same core and die, 47.34% at the start (run 040) | core 275.886 x 220.590 um at 47.00%; die 282.488 x 225.990 um (1.25:1, 63,839 um2) | frozen | run 037, `check_floorplan.py` |
+| Scan | 23 chains on clk, 1 on pclk | 24 chains, 19,152 scan flops; every chain flushes on both final netlists (0 failures) | 24 chains, 18,863 scan flops; every chain flushes on the final netlist (0 failures) | the same | run 037, `scan_shift.sh` |
+| Global routing | no overflow | 0 on M2 to M7 (1,567,929 um, run 044) | 0 on M2 to M7 (1,534,559 um) | frozen wires | run 037 |
+| Detailed routing | no violation | 0 after five passes, 39 min 8 s at 14 threads, peak 44.7 GB, 1,377,696 um (run 044); sign-off's router check clean | 0 after five passes, 1 h 23 min 32 s at 14 threads, peak 44.8 GB; sign-off's router check clean | no wire changed; router check clean | run 037 |
+| Static IR drop | at most 3% per rail, each SRAM 3 mW when active | A: VDD 1.94% (13.6 mV), VSS 1.39% at 158.8 mW; B: VDD 1.98%, VSS 1.42% at 162.0 mW | VDD 2.12% (14.9 mV), VSS 1.39% (9.7 mV) at 158.10 mW | VDD 2.19% (15.3 mV), VSS 1.42% (9.9 mV) at 161.22 mW (the workload at 1136 ps) | run 037 |
+| SLVT share of cells | at most 35% | A 0.93% (933 of 99,983), B 1.05% (1,050) | 0.59% (578 of 97,180) | 0.65% (628) | run 037, `slvt_share.py` |
 | Four-state after reset | no unknown control output | pass on both (200 samples of 30 control outputs, 0 unknown) | pass (200 samples of 30 control outputs, 0 unknown) | pass | run 037, `four_state.sh` |
-| Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (B 56.8 ps) of the mean | met: port registers within 49.8 ps of the mean at SS (59.4 ps in run 041, before the ECO stage's clock swaps), 43.9 ps at TT and 42.6 ps at FF on both; clock-pin slew at most 40.0 ps at TT | slew at most 58.6 ps at TT; port registers within 39.4 ps at SS, 34.3 ps at TT, 33.9 ps at FF; `clk` mean insertion 334.7 ps at SS | the same tree, frozen | run 037 |
-| Slew and capacitance | Liberty's limits (0.32 ns) | met: worst 0.3034 ns at SS; capacitance 18.18 of 23.04 fF | worst 0.3034 ns at SS (a FIFO flop's scan input); capacitance 17.55 of 23.04 fF | the same | run 037 |
-| DRC, LVS | `signoff` | DRC clean (82,160 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean, on both | DRC clean (82,631 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean | the same | run 037 |
-| Hand-off views | built by make, never committed | built from run 042's databases for both revisions; `make check-views` and `make check-views-880` 0 findings (not built from run 043's) | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes; `make check-views` 0 findings | the same files; `make check-views-880` 0 findings | run 037 |
+| Clock limits | clock-pin slew at most 60 ps at TT; port registers within 58.8 ps (B 56.8 ps) of the mean | met: port registers within 43.1 ps of the mean at SS, 41.2 ps at TT and 42.9 ps at FF on both (the ECO stage's clock step swapped 159 clock cells in five rounds); clock-pin slew at most 46.5 ps at TT | slew at most 58.6 ps at TT; port registers within 39.4 ps at SS, 34.3 ps at TT, 33.9 ps at FF; `clk` mean insertion 334.7 ps at SS | the same tree, frozen | run 037 |
+| Slew and capacitance | Liberty's limits (0.32 ns) | met: worst 0.3023 ns at SS; capacitance 19.60 of 23.04 fF | worst 0.3034 ns at SS (a FIFO flop's scan input); capacitance 17.55 of 23.04 fF | the same | run 037 |
+| DRC, LVS | `signoff` | DRC clean (83,276 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean, on both | DRC clean (82,631 markers in the 16 rules that stock blocks break too, not judged; 134 of 667 windows), LVS clean, router check clean | the same | run 037 |
+| Hand-off views | built by make, never committed | built from run 045's databases for both revisions; `make check-views` and `make check-views-880` 0 findings | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes; `make check-views` 0 findings | the same files; `make check-views-880` 0 findings | run 037 |
 
 
 ## Open
 
-- The leaf nets of the gates' tree whose gates lie on both sides of a
-  macro stay as the tree builder lays them: the ECO stage's SLVT swap of
-  three gate copies brought port skew to 49.8 ps at SS (run 043), 7.0 ps
-  under revision B's 56.8 ps; a copy that is still late after its swap
-  stays so (the step reports it).
-- The global-route stage's rounds ended at +10.8 ps on their estimates
-  (run 043) against the +20 ps aim; revision B's setup at SS is +5.9 ps at
-  sign-off (run 043).
-- The hand-off views were built from run 042's databases, not from run
-  043's, whose detailed route differs slightly.
+- The gates' tree is late against the register tree after routing: its
+  leaf nets reached the gate copies about 30 ps after the register mean in
+  run 044. Only the ECO stage's SLVT swaps mend it (159 clock cells in run
+  045, port skew 43.1 ps at SS against revision B's 56.8 ps); the tree
+  stage does not balance the two trees on routed wires.
+- The global-route stage's rounds ended at +13.6 ps on their estimates
+  (run 044) against the +20 ps aim; revision B's setup at SS is +5.5 ps at
+  sign-off, and hold at FF +3.6 ps on both revisions (run 045).
+- Run 045 rebuilt run 044's clean-clone build from the ECO stage; no
+  clean clone of commit `1548a40` has been built from synthesis. Its
+  stages before the ECO stage have the same inputs as at `0e46df2`.
 - The launch-latency bound needs a free release entry for the task: with
   two launch ports held off, tasks for them fill all eight entries and a
   task for an idle core waits at the head (208 cycles in a review
@@ -131,19 +129,19 @@ The table gives the targets against the measured results. The current RTL's colu
   and the incremental global route stopped on larger setup repairs on a
   routed database (GRT-0703, run 033). The ECO stage and revision B's
   round therefore swap threshold flavours only, which changes no wire.
-- The mean `clk` insertion delay is 345.6 ps at SS (run 042), above the
+- The mean `clk` insertion delay at the port registers is 345.5 ps at SS (run 045), above the
   tree's aim of about 300 ps.
 - Tree-stage gate sizing leaves copies up to 32.4 ps from the free-tree
   mean, since copies held at their slew floor are not sized down (run 037,
   as in run 032).
 - `launch2_data`: the launch outputs leave the FIFO through a 5-to-1
-  read multiplexer, not a register; their output setup at SS is +16.0 ps
-  on revision A and +12.4 ps on revision B (run 043). An output register would add a cycle
+  read multiplexer, not a register; their output setup at SS is +10.9 ps
+  on revision A and +8.3 ps on revision B (run 045). An output register would add a cycle
   of latency (6 to 7, within 8).
 - Input hold rests on the environment's driver: with an ideal edge, as the
   timing models see an input, the SS model's session reads a least hold
-  slack of -6.97 ps on run 042's databases, against at least +20.3 ps on
-  every input at sign-off with the `BUFx4_ASAP7_75t_R` driver. The chip
+  slack of -3.41 ps on run 045's databases, against at least +19.2 ps on
+  every input at SS at sign-off with the `BUFx4_ASAP7_75t_R` driver. The chip
   must time input hold against the models with its own drivers.
 - OpenSTA's fanout count crashed the global-route stage (run 029), so the
   stage's rounds do not judge fanout; repair_design still repairs it.
